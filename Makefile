@@ -32,7 +32,7 @@ define stage
 	  $(STAMP) write $(1) "$(SETTINGS)" $(2); }
 endef
 
-.PHONY: all synth floorplan slices global place cts groute ci-flow checks early image clock-check slices-file clean FORCE \
+.PHONY: all synth floorplan slices global place cts groute route eco final ci-flow checks early image clock-check slices-file clean FORCE \
         cases model-test function test ci
 
 all: place
@@ -125,6 +125,40 @@ $(BUILD)/5_groute.odb: $(GROUTE_INPUTS) FORCE
 	  $(OPENROAD) flow/lib/groute.tcl)
 
 # ============================================================================
+# Detailed routing, ECO and the final database
+# ============================================================================
+ROUTE_INPUTS := $(BUILD)/5_groute.odb flow/lib/route.tcl $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
+ECO_INPUTS   := $(BUILD)/6_route.odb flow/lib/eco.tcl $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
+FINAL_INPUTS := $(BUILD)/6_eco.odb flow/lib/final.tcl flow/lib/reports.tcl flow/lib/gds.py \
+                $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
+GDS_CELLS     = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+TECH_LEF      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+route: $(BUILD)/6_route.odb
+
+$(BUILD)/6_route.odb: $(ROUTE_INPUTS) FORCE
+	$(call stage,$@,$(ROUTE_INPUTS),6_route, \
+	  STAGE_INPUT=$(BUILD)/5_groute.odb SDC_FILES="$(SDC_FILES)" STAGE_OUTPUT=$@ \
+	  $(OPENROAD) flow/lib/route.tcl)
+
+eco: $(BUILD)/6_eco.odb
+
+$(BUILD)/6_eco.odb: $(ECO_INPUTS) FORCE
+	$(call stage,$@,$(ECO_INPUTS),6_eco, \
+	  STAGE_INPUT=$(BUILD)/6_route.odb SDC_FILES="$(SDC_FILES)" STAGE_OUTPUT=$@ \
+	  $(OPENROAD) flow/lib/eco.tcl)
+
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(FINAL_INPUTS) FORCE
+	$(call stage,$@,$(FINAL_INPUTS),6_final, \
+	  STAGE_INPUT=$(BUILD)/6_eco.odb SDC_FILES="$(SDC_FILES)" STAGE_OUTPUT=$(BUILD)/6_final.odb \
+	  $(OPENROAD) flow/lib/final.tcl && \
+	  $(PYTHON_EXE) flow/lib/gds.py $(BUILD)/6_final.def $@ --top $(DESIGN) \
+	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --cells $(GDS_CELLS) --allow-empty 'fakeram.*')
+
+# ============================================================================
 # Checks and pictures
 # ============================================================================
 CHECK_STAGE ?= 3_global
@@ -171,7 +205,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function
 
 test: model-test function

@@ -61,3 +61,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The result status takes the values 0 and 1 only, and the bus answers OKAY or
+# SLVERR only, so these bits are held low by design.
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_res_tuser[1]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the result status is 0 or 1, and the register bus answers OKAY or SLVERR only (interface, sections 3 and 4)"

@@ -89,13 +89,36 @@ if {$tap eq ""} {
 $gate_clock connect $tap
 puts "control gate: [llength $padding] delay buffers removed, clocked from [$tap getName]"
 
-# Each macro clock pin gets two buffers of its own beside the pin, driven from
-# the nearest net of the tree that feeds clock gates. The two buffers stand in
-# for a gate and its subtree, so the macro is clocked with the gated registers
-# around it, and no long leaf wire loads the tree.
 proc is_tree_buffer {inst} {
   return [string match {BUF*} [[$inst getMaster] getName]]
 }
+
+# The builder puts the root buffer at the centre of the sinks, so the port
+# drove about 120 um of trunk through the SDC's driving cell (51 ps at SS, a
+# 82 ps slew). The port's loads move to the pin, and the root buffer drives
+# the trunk instead.
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core     [$block getCoreArea]
+set pin_x    [$port_box xCenter]
+set moved    {}
+foreach load [$port_net getITerms] {
+  set inst [$load getInst]
+  if {![is_tree_buffer $inst]} {
+    continue
+  }
+  set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2 + [llength $moved] * 2 * [[$inst getMaster] getWidth]}]
+  $inst setLocation $x [$core yMin]
+  lappend moved [$inst getName]
+}
+puts "clock root: [join $moved {, }] moved to the clk_core pin"
+
+# Each macro clock pin gets buffers of its own beside the pin, driven from
+# the nearest net of the tree that feeds clock gates. The buffers stand in for
+# a gate and its two-level subtree, so the macro is clocked with the gated
+# registers around it, and no long leaf wire loads the tree. With two buffers
+# (run 05) the SRAMs came 6 to 65 ps ahead of the mean register at SS; the
+# chain has three, set in the block's back-end settings.
 
 set branches {}
 set nets [list [[$block findBTerm clk_core] getNet]]
@@ -145,7 +168,7 @@ foreach entry $macro_clocks {
     set x [expr {[$box xMin] - $dbu - [$buffer_master getWidth]}]
   }
   set input $best
-  foreach stage {a b} {
+  foreach stage $macro_clock_stages {
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_${index}_$stage]
     set net    [odb::dbNet_create $block clknet_macro_${index}_$stage]
     $net setSigType CLOCK

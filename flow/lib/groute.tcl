@@ -27,6 +27,40 @@ global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR
 estimate_parasitics -global_routing
 
 # ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+# As after the tree: 50 ps more hold at the SRAM inputs, and hold between the
+# two clocks left to the session of the fast corner alone, where it was met in
+# run 05. Each repair is followed by legalisation and an incremental route.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
+  }
+}
+set_clock_uncertainty -hold [expr {8 + $macro_hold_ps}] $macro_clock_pins
+
+proc reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_groute.congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+repair_design
+reroute
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
+  -max_passes $repair_passes -verbose
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_false_path -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+reroute
+check_placement -verbose
+reset_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+reset_path -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+
+# ============================================================================
 # Reports
 # ============================================================================
 set stage_name 5_groute
