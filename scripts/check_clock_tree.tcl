@@ -6,17 +6,63 @@ source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(BLOCK_SETUP)
 source $::env(BACKEND_SETUP)
 set corner [string toupper $::env(CHECK_CORNER)]
+set spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+set failures 0
+foreach file [concat $::env(CHECK_DB) $::env(CHECK_SDC) $spef] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+  }
+}
+if {$failures} {
+  puts "check_clock_tree: $failures failures at $corner"
+  exit 1
+}
 
 # One corner a session, so that no arrival mixes corners
 foreach lib [concat [cell_libs $corner $place_vts] $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)
+
+# A routed database is timed with its extracted parasitics
+if {$spef ne ""} {
+  read_spef $spef
+
+  # Every loaded net annotated
+  # Unloaded nets, such as the dummy loads of the clock tree, have no parasitics.
+  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+  set bare {}
+  foreach line [split $listing \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
+    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare]} {
+    fail "$spef leaves [llength $bare] loaded nets without parasitics, driven from [lrange $bare 0 4]"
+    puts "check_clock_tree: $failures failures at $corner"
+    exit 1
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+if {$spef eq ""} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Limits in ps
@@ -30,16 +76,10 @@ set skew_limit      80
 # A sink is a flop or SRAM clock pin. Clock gates are part of the tree. Each
 # sink's latency is the mean of its early and late arrival, and skew is the
 # spread of those latencies. Insertion is the latest late arrival.
-set failures 0
 set report [open $::env(CHECK_REPORT) w]
+puts $report "parasitics: [expr {$spef eq "" ? "placement estimates" : $spef}]"
 puts $report [format "%-9s %-6s %7s %7s %10s %9s %9s  %s" \
   clock corner sinks macros "insert ps" "min ps" "skew ps" result]
-
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
 
 # The core clock also reaches the control clock's registers through its gate.
 # Each sink counts for the clock nearest to it, so those go to clk_ctrl.

@@ -67,6 +67,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set all_area [expr {$all_area + $area}]
   if {[string match SDFH* [$master getName]]} {
     incr flops
@@ -357,35 +360,39 @@ proc chain_step {net chain depth} {
   return {}
 }
 
-set lengths {}
-set visited [dict create]
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set ends   0
-  while {1} {
-    lassign [chain_step $net $chain 0] kind object
-    if {$kind eq "end"} {
-      set ends 1
-      break
+# Placement stitches the chains, so a floorplan database is checked with
+# CHECK_CHAINS=0 and has its chains traced only from placement on.
+if {![info exists ::env(CHECK_CHAINS)] || $::env(CHECK_CHAINS)} {
+  set lengths {}
+  set visited [dict create]
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ends   0
+    while {1} {
+      lassign [chain_step $net $chain 0] kind object
+      if {$kind eq "end"} {
+        set ends 1
+        break
+      }
+      if {$kind ne "flop" || [dict exists $visited $object]} {
+        break
+      }
+      dict set visited $object 1
+      incr length
+      set net [[$object findITerm QN] getNet]
     }
-    if {$kind ne "flop" || [dict exists $visited $object]} {
-      break
-    }
-    dict set visited $object 1
-    incr length
-    set net [[$object findITerm QN] getNet]
+    check [expr {$ends && $length > 0}] "chain $chain runs from scan_in to scan_out through $length flops"
+    lappend lengths $length
   }
-  check [expr {$ends && $length > 0}] "chain $chain runs from scan_in to scan_out through $length flops"
-  lappend lengths $length
+  check [expr {[llength $lengths] == $scan_chains}] "[llength $lengths] chains, $scan_chains set"
+  if {[llength $lengths]} {
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    check [expr {$longest - $shortest <= 1 + $longest / 100}] "chains balanced ($shortest to $longest flops)"
+  }
+  check [expr {[dict size $visited] == $flops}] "[dict size $visited] of $flops scan flops on a chain"
 }
-check [expr {[llength $lengths] == $scan_chains}] "[llength $lengths] chains, $scan_chains set"
-if {[llength $lengths]} {
-  set longest  [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  check [expr {$longest - $shortest <= 1 + $longest / 100}] "chains balanced ($shortest to $longest flops)"
-}
-check [expr {[dict size $visited] == $flops}] "[dict size $visited] of $flops scan flops on a chain"
 
 puts "check_floorplan: $checks checks, $failures failed"
 exit [expr {$failures > 0}]

@@ -29,3 +29,64 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# ============================================================================
+# Own checks on the final products
+# ============================================================================
+# These read the products as they are and build nothing, so a missing file
+# fails its check instead of starting a flow stage.
+FINAL_CHECKS_DIR ?= $(CHECKS_DIR)/final
+FLOORPLAN_DB     ?= $(BUILD)/2_floorplan.odb
+FINAL_DB         ?= $(BUILD)/6_final.odb
+FINAL_SPEF       ?= $(BUILD)/6_final.spef
+FINAL_SDC        ?= constraints/$(DESIGN).func.sdc
+FINAL_CHECKS     := floorplan-start floorplan slvt clock-ss clock-ff gate-coverage slices \
+                    slice-timing-ss slice-timing-ff scan-shift four-state
+
+# $(1) log name, $(2) command
+define logged
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	@( $(2) ) > $(FINAL_CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	  grep -v '^\[WARNING' $(FINAL_CHECKS_DIR)/$(1).log | tail -n 8; exit $$status
+endef
+
+.PHONY: own-checks-final $(addprefix final-,$(FINAL_CHECKS))
+
+final-floorplan-start:
+	$(call logged,floorplan_start,CHECK_DB=$(FLOORPLAN_DB) CHECK_LEGAL=0 CHECK_CHAINS=0 $(OPENROAD) scripts/check_floorplan.tcl)
+
+final-floorplan:
+	$(call logged,floorplan,CHECK_DB=$(FINAL_DB) CHECK_LEGAL=1 $(OPENROAD) scripts/check_floorplan.tcl)
+
+final-slvt:
+	$(call logged,slvt,$(PYTHON) scripts/slvt_share.py $(FINAL_DB))
+
+final-clock-ss final-clock-ff: final-clock-%:
+	$(call logged,clock_$*,CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FINAL_SDC) CHECK_CORNER=$* \
+	  CHECK_REPORT=$(FINAL_CHECKS_DIR)/clock_$*.rpt $(OPENROAD) scripts/check_clock_tree.tcl)
+
+final-gate-coverage:
+	$(call logged,gate_coverage,$(PYTHON) scripts/clock_gate_coverage.py $(COVERAGE_NET))
+
+final-slices:
+	$(call logged,slices,CHECK_DB=$(FINAL_DB) SLICE_FILE=$(SLICE_FILE) $(OPENROAD) scripts/check_slices.tcl)
+
+final-slice-timing-ss final-slice-timing-ff: final-slice-timing-%:
+	$(call logged,slice_timing_$*,CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(FINAL_SDC) \
+	  CHECK_CORNER=$* SLICE_FILE=$(SLICE_FILE) $(OPENROAD) scripts/check_slice_timing.tcl)
+
+final-scan-shift:
+	$(call logged,scan_shift,$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_DB) --work $(FINAL_CHECKS_DIR)/scan)
+
+final-four-state:
+	$(call logged,four_state,$(PYTHON) scripts/four_state_sim.py --work $(FINAL_CHECKS_DIR)/four_state)
+
+# Every check runs, and the target fails after the last if any one failed.
+own-checks-final:
+	@failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory final-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks on the final products failed:$$failed"; exit 1; fi; \
+	echo "own checks on the final products passed"
