@@ -15,11 +15,11 @@ proc fail {message} {
 }
 
 # Setup is signed off at SS and hold at FF
-set sides [dict create SS max FF min]
+set sides [dict create SS {max setup} FF {min hold}]
 if {![dict exists $sides $corner]} {
   fail "corner $corner is neither SS nor FF"
 }
-set side [dict get $sides $corner]
+lassign [dict get $sides $corner] side check
 foreach file [concat $::env(CHECK_DB) $::env(CHECK_SDC) $::env(SLICE_FILE) $spef] {
   if {![file exists $file]} {
     fail "$file is missing"
@@ -124,11 +124,11 @@ foreach unit [lsort [dict keys $registers]] {
                             -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
     incr failures
   }
-  puts [format "%-10s %-6s %-5s %9d %10.1f %9d  %s to %s" $unit $corner \
-    [expr {$side eq "max" ? "setup" : "hold"}] [llength $ends] $slack $failing $start $end]
+  puts [format "%-10s %-6s %-5s %9d %10.1f %9d  %s to %s" $unit $corner $check [llength $ends] \
+    $slack $failing $start $end]
   if {$slack < 0} {
     puts [format "FAIL %s: %d slice endpoints with negative %s slack at %s, worst %.1f ps" $unit $failing \
-      [expr {$side eq "max" ? "setup" : "hold"}] $corner $slack]
+      $check $corner $slack]
   }
 }
 
