@@ -33,7 +33,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan slices global place cts groute route eco final ci-flow checks early image clock-check slices-file clean FORCE \
-        cases model-test function test ci
+        cases model-test function test ci signoff record
 
 all: place
 
@@ -207,6 +207,17 @@ model-test:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function
+
+# Sign-off of the routed block: the flow to GDS, the sign-off command in every
+# mode, and the own checks. Every part runs, and the target fails after the last.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks-final || status=1; \
+	exit $$status
+
+record: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
 
 test: model-test function
 

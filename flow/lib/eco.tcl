@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # One round: parasitics from extraction, repair of what the routed database
 # still misses, legalisation of new and resized cells only, and routing of the
-# nets whose pins changed. Fillers come out first and go back after.
+# nets whose pins changed. Fillers come out first and go back before routing.
 
 source $::env(FLOW_DIR)/lib/views.tcl
 source $::env(BACKEND_SETUP)
@@ -79,6 +79,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells new or resized"
+filler_placement $filler_cells
+check_placement -verbose
 
 # Nets on the changed cells lose their wires and are routed again.
 set nets [dict create]
@@ -99,7 +101,5 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
-filler_placement $filler_cells
-check_placement -verbose
 global_connect
 write_db $::env(STAGE_OUTPUT)

@@ -50,15 +50,16 @@ proc reroute {} {
 
 repair_design
 reroute
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent \
+# Every failing endpoint is worked on, as this is the last repair before routing.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
   -max_passes $repair_passes -verbose
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
 set_false_path -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
 reroute
 check_placement -verbose
-reset_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
-reset_path -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+unset_path_exceptions -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
 
 # ============================================================================
 # Reports

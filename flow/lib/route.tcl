@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl : detailed routing, antenna check and filler cells
+# route.tcl : filler cells, detailed routing and antenna check
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/lib/views.tcl
@@ -18,6 +18,16 @@ if {![grt::have_routes]} {
 }
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
+
+# ============================================================================
+# Filler cells
+# ============================================================================
+# Decoupling cells first, then plain fillers in the gaps that remain. They go
+# in before routing, since the decoupling cells' M1 obstructions would break
+# spacing to wires routed earlier.
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
 
 # ============================================================================
 # Detailed routing
@@ -41,12 +51,5 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $report_dir/6_route.antenna.rpt
 
-# ============================================================================
-# Filler cells
-# ============================================================================
-# Decoupling cells first, then plain fillers in the gaps that remain.
-filler_placement $filler_cells
-check_placement -verbose
 global_connect
-
 write_db $::env(STAGE_OUTPUT)

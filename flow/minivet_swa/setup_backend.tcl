@@ -21,5 +21,11 @@ set control_tap_buffers clkbuf_1_*_clk_core
 # ============================================================================
 # Routing and fill
 # ============================================================================
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows take their implant from the cells beside them, so every threshold
+# voltage in use needs its own fillers.
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
