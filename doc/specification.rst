@@ -498,10 +498,11 @@ results on the east, the register bus, ``irq`` and ``clk_ctrl_out`` on the north
 of insertion against the 350 ps limit (420 ps for ``clk_ctrl``), with at most 80 ps of
 skew over every sink, macro clock pins included.
 
-The first synthesis at ``NCOLS`` = 4 (flow run 04) gives 14,609 um2 of scan-mapped
-cells. With the macros this sets a core of 274.59 by 183.06 um and a die of 281.07 by
-187.38 um, with margins of 3.24 um at the sides and 2.16 um at the top and bottom. The
-outline is provisional until RTL freeze.
+The RTL is frozen as of commit 7407b61. Its scan-mapped synthesis at ``NCOLS`` = 4
+(flow run 04, unchanged in later runs) gives 14,609 um2 of cells. With the macros this
+sets a core of 274.59 by 183.06 um and a die of 281.07 by 187.38 um, with margins of
+3.24 um at the sides and 2.16 um at the top and bottom. This outline is final. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 9. Size
 =======
