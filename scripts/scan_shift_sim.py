@@ -25,9 +25,10 @@ EXTRA    = 64
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 GROUPS   = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 
-FLOP_CELL   = re.compile(r"^SDF")
-BUFFER_CELL = re.compile(r"^(BUF|HB)")
-INVERT_CELL = re.compile(r"^(INV|CKINV)")
+FLOP_CELL     = re.compile(r"^SDF")
+PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFER_CELL   = re.compile(r"^(BUF|HB)")
+INVERT_CELL   = re.compile(r"^(INV|CKINV)")
 
 WRITE_TCL = """
 read_db {database}
@@ -141,7 +142,7 @@ def write_cell_models(masters, path):
                 for name, cell in liberty_cells(lib).items():
                     if name in names:
                         found[name] = cell
-        missing = names - set(found) - {n for n in names if n.startswith("TAPCELL")}
+        missing = names - set(found) - {n for n in names if PHYSICAL_CELL.match(n)}
         if missing:
             raise RuntimeError(f"no Liberty cell for {', '.join(sorted(missing))}")
         for name in sorted(names):
