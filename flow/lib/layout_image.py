@@ -88,7 +88,7 @@ def main():
     for box in ((x0, y0, x1, y0 + edge), (x0, y1 - edge, x1, y1), (x0, y0, x0 + edge, y1), (x1 - edge, y0, x1, y1)):
         top.shapes(layers["die"]).insert(db.DBox(*box))
     for name, master, x, y, orient in components:
-        if master not in sizes or master.startswith("TAPCELL"):
+        if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
