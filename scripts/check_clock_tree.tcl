@@ -2,11 +2,7 @@
 # check_clock_tree.tcl : clock insertion and skew over all sinks
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/lib/platform.tcl
-source $::env(BLOCK_SETUP)
-source $::env(BACKEND_SETUP)
-set corner [string toupper $::env(CHECK_CORNER)]
-set spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+source [file dirname [info script]]/check_views.tcl
 
 proc fail {message} {
   global failures
@@ -25,36 +21,13 @@ if {$failures} {
   exit 1
 }
 
-# One corner a session, so that no arrival mixes corners
-foreach lib [concat [cell_libs $corner $place_vts] $macro_libs] {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-
-# A routed database is timed with its extracted parasitics
-if {$spef ne ""} {
-  read_spef $spef
-
-  # Every loaded net annotated
-  # Unloaded nets, such as the dummy loads of the clock tree, have no parasitics.
-  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-  set bare {}
-  foreach line [split $listing \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
-    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare]} {
-    fail "$spef leaves [llength $bare] loaded nets without parasitics, driven from [lrange $bare 0 4]"
-    puts "check_clock_tree: $failures failures at $corner"
-    exit 1
-  }
+# One corner a session, so that no arrival mixes corners. A routed database
+# is timed with its extracted parasitics.
+set bare [load_views]
+if {[llength $bare]} {
+  fail "$spef leaves [llength $bare] loaded nets without parasitics, driven from [lrange $bare 0 4]"
+  puts "check_clock_tree: $failures failures at $corner"
+  exit 1
 }
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)

@@ -2,11 +2,7 @@
 # check_slice_timing.tcl : setup or hold slack between slice registers
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/lib/platform.tcl
-source $::env(BLOCK_SETUP)
-source $::env(BACKEND_SETUP)
-set corner [string toupper $::env(CHECK_CORNER)]
-set spef   [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+source [file dirname [info script]]/check_views.tcl
 
 proc fail {message} {
   puts "FAIL $message"
@@ -27,31 +23,9 @@ foreach file [concat $::env(CHECK_DB) $::env(CHECK_SDC) $::env(SLICE_FILE) $spef
 }
 
 # One corner a session
-foreach lib [concat [cell_libs $corner $place_vts] $macro_libs] {
-  read_liberty $lib
-}
-read_db $::env(CHECK_DB)
-if {$spef ne ""} {
-  read_spef $spef
-
-  # Every loaded net annotated
-  # Unloaded nets, such as the dummy loads of the clock tree, have no parasitics.
-  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-  set bare {}
-  foreach line [split $listing \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-      continue
-    }
-    set pin [sta::find_pin $name]
-    set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
-    if {$net ne "NULL" && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare]} {
-    fail "$spef leaves [llength $bare] loaded nets without parasitics, driven from [lrange $bare 0 4]"
-  }
+set bare [load_views]
+if {[llength $bare]} {
+  fail "$spef leaves [llength $bare] loaded nets without parasitics, driven from [lrange $bare 0 4]"
 }
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
