@@ -97,7 +97,8 @@ leaves a packet open, that is after at least one and fewer than 64 beats of a jo
 ===============
 
 The register bus is an AXI4-Lite slave on ``clk_ctrl``, with 12-bit byte addresses and
-32-bit data. The slave serves one access at a time. It raises ``awready`` and
+32-bit data. Every access covers a whole word, so address bits 1:0 are not read, and
+the write strobes select the bytes. The slave serves one access at a time. It raises ``awready`` and
 ``wready`` together, once both ``awvalid`` and ``wvalid`` are high. When a write and a
 read are both waiting, the write is served first. The response comes at least one
 ``clk_ctrl`` cycle after the address is taken.

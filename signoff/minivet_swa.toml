@@ -63,6 +63,17 @@ stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
 # ----------------------------------------------------------------------------
+# Registers that synthesis replaced
+# ----------------------------------------------------------------------------
+
+# Region starts and sizes are multiples of 16 keys, so bits 3:0 of the last key
+# of a probability-value run always load 15, and synthesis keeps them as a
+# constant (the registers have no reset).
+[[retimed]]
+registers = ["u_seq.pv_run_last_q"]
+reason    = "bits 3:0 always load 15 and synthesis replaces them by a constant"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 
@@ -72,3 +83,9 @@ reason = "scan chains are stitched by placement after synthesis"
 what   = "constant_output"
 names  = ["m_axis_res_tuser[1]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the result status is 0 or 1, and the register bus answers OKAY or SLVERR only (interface, sections 3 and 4)"
+
+# Every register access covers a whole word, and the write strobes select bytes.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "address bits 1:0 select a byte within a word, and every access covers the whole word (interface, section 4)"
