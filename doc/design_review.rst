@@ -158,7 +158,9 @@ that sits beside the reference model.
        at about 300 ps (specification, section 8).
      - Clock tree stage, with insertion and skew over every sink from the project's
        own script.
-     - Open: the clock tree is not built yet
+     - Open: the final database of flow run 06 reaches 371.3 ps of ``clk_core`` insertion
+       at SS with 73.3 ps of skew, from extracted parasitics; skew passes, and FF and
+       ``clk_ctrl`` pass. The trunk from the south-edge pin alone takes about 120 ps at SS
    * - DR-14
      - The score macros cannot be turned, because their M4 pins must stay on a
        vertical edge, and the lanes, stage and array need about 120 um of width in the
@@ -169,7 +171,8 @@ that sits beside the reference model.
        (specification, section 8).
      - Floorplan and placement runs, with the congestion map, the layout picture and
        the floorplan check of orientation and channels.
-     - Placed in flow run 04 with no global-routing overflow and the floorplan check passing; open until routing
+     - Closed by flow run 06: global routing without overflow, detailed routing without a
+       router violation, and the floorplan check passing on the final database
    * - DR-15
      - At 8 columns a masked window needs up to all 32 bias read slots of a key tile,
        and the longest macro-to-array wire is about 250 um, not 150 um.
