@@ -20,8 +20,13 @@ ECO and the final stage with eight.
     make clock-check CLOCK_STAGE=4_cts NUM_THREADS=1
     make route NUM_THREADS=8
     make final NUM_THREADS=8
-    signoff run signoff/minivet_swa.toml -j 6
-    make own-checks-final
+    signoff run signoff/minivet_swa.toml -j 13 --record
+    make own-checks-final NUM_THREADS=1
+    signoff run signoff/minivet_swa.toml -j 12 --only slack,electrical --out build/signoff/open_items
+
+Before the ECO stage was final, ``final.tcl`` and ``gds.py`` also ran on the
+routed database in a folder of their own, and the sign-off command ran on that
+with six cores (section 6).
 
 The filler list, which only the routing stages read, was added to the
 back-end settings after the tree and global route had run. The content stamps
