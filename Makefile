@@ -32,7 +32,7 @@ define stage
 	  $(STAMP) write $(1) "$(SETTINGS)" $(2); }
 endef
 
-.PHONY: grid-drc all synth floorplan slices global place cts groute route eco final ci-flow checks early image clock-check slices-file clean FORCE \
+.PHONY: grid-drc all synth synth-repeat floorplan slices global place cts groute route eco final ci-flow checks early image clock-check slices-file clean FORCE \
         cases model-test function test ci signoff record
 
 all: place
@@ -52,6 +52,21 @@ $(BUILD)/1_synth.v: $(SYNTH_INPUTS) flow/lib/unit_report.py FORCE
 	  $(PYTHON) flow/lib/unit_report.py $@ --top $(DESIGN) --liberty $(SYNTH_LIBS) \
 	    --macros fakeram7_64x256 fakeram_256x128 fakeram7_256x32 \
 	    --output $(BUILD)/1_synth_units.txt)
+
+# Synthesis repeats exactly: a second run into a folder of its own must give the
+# same netlist, byte for byte.
+SYNTH_REPEAT := $(BUILD)/synth_repeat
+
+synth-repeat: $(BUILD)/1_synth.v
+	@rm -rf $(SYNTH_REPEAT) && mkdir -p $(SYNTH_REPEAT)
+	@BUILD_DIR=$(SYNTH_REPEAT) RTL_FILES="$(RTL_FILES)" SYNTH_OUTPUT=$(SYNTH_REPEAT)/1_synth.v \
+	  $(YOSYS) -c flow/lib/synth.tcl > $(SYNTH_REPEAT)/1_synth.log 2>&1 || \
+	  { tail -20 $(SYNTH_REPEAT)/1_synth.log; echo "FAIL the second synthesis run stopped"; exit 1; }
+	@if cmp -s $< $(SYNTH_REPEAT)/1_synth.v; then \
+	  echo "PASS synthesis repeats: $$(md5sum < $< | cut -c1-32)"; \
+	else \
+	  echo "FAIL synthesis gave another netlist: $$(diff $< $(SYNTH_REPEAT)/1_synth.v | grep -c '^[<>]') lines differ"; exit 1; \
+	fi
 
 # ============================================================================
 # Floorplan and slices
@@ -217,7 +232,7 @@ clock-check: $(BUILD)/$(CLOCK_STAGE).odb
 	  grep -v '^\[WARNING' $(BUILD)/$(CLOCK_STAGE).clock_$$corner.log | tail -n 12; \
 	done; exit $$status
 
-ci-flow: global checks early
+ci-flow: global checks early synth-repeat
 
 # ============================================================================
 # Verification
@@ -230,8 +245,9 @@ EARLY_OUT      ?= build/signoff/$(DESIGN).early
 
 # CI runs the function checks beside the flow within CI_CORES. The flow keeps
 # its own thread count, so that CI places exactly as make global does, and all
-# but one of its threads serve the early run once placement ends. The function
-# checks take the other cores and end well before placement.
+# but one of its threads serve the early run once placement ends. The second
+# synthesis run of synth-repeat takes one core, and the function checks take the
+# others and end well before placement.
 CI_CORES        ?= 15
 CI_FLOW_THREADS ?= $(NUM_THREADS)
 
@@ -266,7 +282,7 @@ test: model-test function
 
 ci:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target NUM_THREADS=$(CI_FLOW_THREADS) \
-	  EARLY_CORES=$$(($(CI_FLOW_THREADS) - 1)) SIGNOFF_CORES=$$(($(CI_CORES) - $(CI_FLOW_THREADS))) test ci-flow
+	  EARLY_CORES=$$(($(CI_FLOW_THREADS) - 1)) SIGNOFF_CORES=$$(($(CI_CORES) - $(CI_FLOW_THREADS) - 1)) test ci-flow
 
 # Own checks of targets that sign-off does not measure
 -include scripts/checks.mk

@@ -109,6 +109,11 @@ abc {*}$liberty_args {*}$dont_use_args \
   -constr $constraints -D $clock_period_ps
 
 # One flat netlist with hierarchical instance names
+# After ABC the objects stand in an order that differs from run to run, and the
+# enumeration follows it, so that each run gave other names and another order
+# (the same cells). Sorting them by name first makes the netlist repeat exactly.
+# Sorting ahead of ABC too would change its mapping.
+sort
 yosys rename -enumerate -pattern _%_
 flatten
 setundef -zero

@@ -118,14 +118,15 @@ The test command is
     make ci
 
 which runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
-and the flow through global placement followed by the floorplan and slice checks and
-`signoff run --early` on the placed database.
+the flow through global placement followed by the floorplan and slice checks and
+`signoff run --early` on the placed database, and a second synthesis run that must
+repeat the first byte for byte.
 
 `make ci` runs the function checks beside the flow. Of the machine's cores (`CI_CORES`,
-which `.ci/run` sets to all of them), the flow keeps its usual eight threads, so that CI
-places exactly as `make global` does, and the function checks take the others. When
-global placement ends, the floorplan and slice checks take one of the flow's threads
-and `signoff run --early` the other seven. CI uses no flow setting of its own. Global
+which `.ci/run` sets to all of them), the flow keeps its usual eight threads, as
+`make global` does, the second synthesis run takes one, and the function checks take
+the others. When global placement ends, the floorplan and slice checks take one of the
+flow's threads and `signoff run --early` the other seven. CI uses no flow setting of its own. Global
 placement sets the time of CI: about 11 minutes, nearly all of it in the design repair
 of its one timing-driven iteration. `.ci/run` at commit ebe98fa passed in 769 s
 (12.8 minutes) on the CI machine, within the statement of work's aim of 20 minutes; a
@@ -143,6 +144,7 @@ Other targets:
 | `make synth`, `floorplan`, `slices`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages, each redone only when the content of its inputs changes; `final` writes `6_final.odb`, its netlist, SPEF and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run` in every mode and corner beside the own checks on the final products and the hand-off views, each with its log in `build/` (`SIGNOFF_FLAGS=--record` keeps the figures in `runs/signoff.csv`) |
 | `make views` | the hand-off views of the final database (listed below) with their own check |
+| `make synth-repeat` | synthesis a second time into a folder of its own, compared byte for byte with the first |
 | `make grid-drc` | the supply grid of the floorplan stage against the kit's DRC deck |
 | `make record` | the same sign-off run with `--record`, which rewrites `runs/signoff.csv` |
 | `make own-checks-final` | utilization, SLVT share, insertion and skew, clock-gate coverage, slices and their timing, scan shift and four-state simulation on the final products |
@@ -150,9 +152,16 @@ Other targets:
 | `make clock-check CLOCK_STAGE=4_cts` | insertion and skew over every sink at SS and FF |
 | `make image IMAGE_STAGE=6_final` | layout picture |
 
-The flow runs with eight threads (`NUM_THREADS`), and a run repeats exactly at a fixed
-thread count. From a clean checkout, `make signoff` took about four and a half hours on
-eight cores in flow run 08: 2 minutes of synthesis, 16 of placement, 11 for the clock
+The flow runs with eight threads (`NUM_THREADS`). Up to commit 5cc04b2, synthesis gave
+a netlist of its own in every run, with the same number of each cell but other names
+and another order, so that no two runs placed alike; flow runs 08 and 09 started from
+two such netlists. Synthesis now sorts the design by name before it numbers the mapped
+netlist, and `make synth-repeat` (part of `make ci`) checks that a second run gives the
+same netlist byte for byte. From one netlist, two runs at three threads gave identical
+databases through global placement, in two clones. The flow after synthesis at this
+commit has run only through global placement.
+
+From a clean checkout, `make signoff` took about four and a half hours on eight cores in flow run 08: 2 minutes of synthesis, 16 of placement, 11 for the clock
 tree, 41 for global routing and its repair, 62 of detailed routing, 74 for the ECO stage
 (which routes every signal net again), 4 for the final stage and GDS, and about an hour
 of sign-off with the own checks and the views beside it.
