@@ -16,13 +16,15 @@ in the *Minivet-SWA interface* document.
 The outline is fixed (specification, section 8). The die is 281.07 by 187.38 um and the
 core 274.59 by 183.06 um, with margins of 3.24 um at the sides and 2.16 um at the top and
 bottom. Signals are routed on M1 to M7, and M8 and M9 carry power. The routed block of
-flow run 06 held 121,321 placed standard cells. The block is not signed off. What is
-still open is listed in section 11.
+flow run 06 held 121,321 placed standard cells, that of the release run 09 117,815. The
+block is signed off as release 1.0 (commit 5cc04b2, flow run 09). What is still open is
+listed in section 11.
 
-Figures below name the run that made them. Flow run 08 rebuilt the block in a fresh
-clone with an empty build folder, with the supply mesh and the wide clock trunk, and went
-through the full sign-off (section 11). Figures of run 06 are kept beside them where the
-tables compare the two.
+Figures below name the run that made them. Flow run 09, the release run, rebuilt the
+block in a fresh clone of commit 5cc04b2 with an empty build folder, with the supply
+mesh and the wide clock trunk, and passed sign-off with the release bars. Figures of
+runs 06 and 08 are kept beside them where the tables compare them; runs 08 and 09 share
+their flow and differ by the draw of their synthesis (section 11).
 
 2. Pins
 =======
@@ -31,7 +33,7 @@ Every signal pin lies on an edge of the outline, on M5 on the north and south ed
 on M6 on the west and east edges. The pins of each link are placed in order along their
 edge, at a pitch of 0.128 um on the west and east edges and 0.096 um on the north and
 south edges. The table below gives the groups, from the abstract of the final database
-of flow run 08 (the same pins as in run 07). Exact pin shapes are given by the LEF
+of flow run 09 (the same pins as in runs 07 and 08). Exact pin shapes are given by the LEF
 abstract (section 10), which is the reference.
 
 ======================  =====  =====  =====  =====  ========================
@@ -91,24 +93,26 @@ The clock tree figures are listed below. Insertion is the latest arrival at a si
 skew the spread of the sinks' mean arrivals, SRAM clock pins included, both with
 extracted parasitics and one corner a session (``make own-checks-final``). The figures
 of flow run 06 come from its final database, and those of the final run from the own
-clock checks of flow run 08.
+clock checks of flow run 09, the release run.
 
 =============================  ======  ============  ============  =================
- figure                        limit   run 06, SS    run 06, FF    run 08, SS and FF
+ figure                        limit   run 06, SS    run 06, FF    run 09, SS and FF
 =============================  ======  ============  ============  =================
- ``clk_core`` insertion delay  350 ps  371.3 ps      249.6 ps      339.1 ps at SS,
-                                                                   228.0 ps at FF
- ``clk_ctrl`` insertion delay  420 ps  314.2 ps      210.7 ps      296.0 ps at SS,
-                                                                   198.9 ps at FF
- skew over every sink          80 ps   73.3 ps       52.8 ps       48.6 ps at SS,
-                                                                   33.4 ps at FF
- ``clk_ctrl_out`` at the port          not measured  not measured  245.9 ps at SS,
-                                                                   159.2 ps at FF
+ ``clk_core`` insertion delay  350 ps  371.3 ps      249.6 ps      340.8 ps at SS,
+                                                                   227.0 ps at FF
+ ``clk_ctrl`` insertion delay  420 ps  314.2 ps      210.7 ps      296.2 ps at SS,
+                                                                   197.3 ps at FF
+ skew over every sink          80 ps   73.3 ps       52.8 ps       73.4 ps at SS,
+                                                                   48.9 ps at FF
+ ``clk_ctrl_out`` at the port          not measured  not measured  247.7 ps at SS,
+                                                                   159.9 ps at FF
 =============================  ======  ============  ============  =================
 
 The latency of ``clk_ctrl_out`` at the port is the "clock" row of the timing model check
-on the final database of flow run 08 (section 10), at 10 fF and without derates. With
-the block's derates it is 258.2 ps at SS and 167.1 ps at FF. The register bus budget
+on the final database of flow run 09 (section 10), at 10 fF and without derates. With
+the block's derates it is 260.1 ps at SS and 167.9 ps at FF. In run 09 the earliest
+``clk_core`` sink at SS is the reset register ``u_clkrst.rst_q_reg`` at 245.2 ps, and
+the skew of 73.4 ps compares with 48.6 ps in run 08. The register bus budget
 counts from the mean arrival of ``clk_ctrl`` at the block's registers, so the SoC times
 the fabric with the latency of ``clk_ctrl_out`` against that arrival.
 
@@ -225,12 +229,12 @@ so the 3% is shared out between the two levels. The figures are listed below.
  grid                                       M5 to M8 via stacks,  as in the table above
                                             no M6 or M7 straps
  block power on the workload                91.9 mW, 58.0 mW in   93.7 mW, 58.0 mW in
-                                            the macros            the macros (run 08)
- static IR drop of the block, per rail      2.24% (15.7 mV)       1.79% VDD (12.5 mV),
-                                                                  2.33% VSS (16.3 mV)
-                                                                  (run 08)
- share left to the SoC grid up to the pins  0.76% (5.3 mV)        0.67% (4.7 mV), set
-                                                                  by VSS (run 08)
+                                            the macros            the macros (run 09)
+ static IR drop of the block, per rail      2.24% (15.7 mV)       1.80% VDD (12.6 mV),
+                                                                  2.35% VSS (16.4 mV)
+                                                                  (run 09)
+ share left to the SoC grid up to the pins  0.76% (5.3 mV)        0.65% (4.6 mV), set
+                                                                  by VSS (run 09)
 ==========================================  ====================  =====================
 
 The grid changed after flow run 06, so its figures do not hold for the final block. Its
@@ -322,8 +326,9 @@ have their ``clk_ctrl_out`` in the same phase (specification, section 5.2).
 are and writes each view again only when the content of its inputs changes. The LEF is
 read back with the kit's technology LEF in a session of its own, and each timing model
 is compared with the block's own timing at its corner (``make views-check``).
-``make signoff`` builds them too. In the sign-off of flow run 08 the LEF read-back
-passed and the FF model check failed: the writer's output tables leave out the port
+``make signoff`` builds them too. In flow run 09 the LEF read-back and both model
+checks passed. In the sign-off of flow run 08 the LEF read-back passed and the FF model
+check failed: the writer's output tables leave out the port
 wire's resistance times the outside load, and the model came 8.2 ps early at
 ``m_axis_res_tvalid`` against the 8 ps tolerance. The model generator now adds that
 term from the SPEF, and the models rebuilt by ``make views-check`` from the same final
@@ -400,7 +405,7 @@ constraints were tried in OpenSTA on a top of one instance, with the SS model wr
 from the clock tree database of flow run 07 and a fabric register on each side of the
 bus. Setup was timed over two core cycles in both directions, and hold at the same edge.
 
-The model check on the final database of flow run 08, with the port wire term, gave
+The model check on the final database of flow run 09, the release run, gave
 the figures below, in ps, at the loads of the func constraints (5 fF on the stream
 links, 10 fF elsewhere). "Block" is the block's own timing without derates, and
 "derated" the same with the block's derates.
@@ -409,38 +414,44 @@ links, 10 fF elsewhere). "Block" is the block's own timing without derates, and
  figure                          SS       SS       SS       FF       FF       FF
                                  model    block    derated  model    block    derated
 ===============================  =======  =======  =======  =======  =======  =======
- setup ``s_axis_tok_tdata[0]``   -132.1   -132.1   -110.7   -117.6   -117.6   -104.4
- hold ``s_axis_tok_tdata[0]``    174.7    174.7    196.5    142.7    142.7    156.1
- setup ``s_axil_wdata[0]``       -63.5    -63.5    -41.6    -62.4    -62.4    -48.1
- hold ``s_axil_wdata[0]``        192.7    192.7    209.7    127.1    127.1    138.6
- ``m_axis_res_tvalid`` output    624.4    618.8    649.7    412.1    407.1    427.5
- ``s_axil_rvalid`` output        503.1    500.9    526.0    319.4    317.3    333.2
- ``clk_ctrl_out`` latency        246.7    245.9    258.2    160.0    159.2    167.1
+ setup ``s_axis_tok_tdata[0]``   -130.7   -130.7   -109.2   -118.2   -118.2   -105.1
+ hold ``s_axis_tok_tdata[0]``    173.5    173.5    195.0    143.8    143.8    157.1
+ setup ``s_axil_wdata[0]``       -44.5    -44.5    -21.7    -56.0    -56.0    -41.6
+ hold ``s_axil_wdata[0]``        207.2    207.2    223.8    139.0    139.0    150.2
+ ``m_axis_res_tvalid`` output    565.9    558.3    586.2    374.1    366.9    385.2
+ ``s_axil_rvalid`` output        503.3    500.4    525.5    320.7    317.8    333.7
+ ``clk_ctrl_out`` latency        248.7    247.7    260.1    160.9    159.9    167.9
 ===============================  =======  =======  =======  =======  =======  =======
 
 Setup and hold agree exactly. The writer's clock-to-output tables follow the output's
 driver alone; the generator adds the port wire's resistance from the SPEF times the
-outside load (13.1 ps at ``m_axis_res_tvalid`` at 5 fF, 2.6 ps per fF, the steepest of
-all outputs). This Elmore term ignores the wire's resistive shielding, so the models are
-late by up to 5.6 ps at the checked loads and grow pessimistic with load: at FF at
-``m_axis_res_tvalid`` the model is 18.5 ps late at 20 fF and 45.8 ps late at 50 fF
-(without the term it was 34 and 85 ps early). Transition tables are not corrected. The
-block's derates raise the setup and hold figures at the inputs by up to 22 ps at SS and
-14 ps at FF, which the SoC must keep as margin, because the models carry no derate.
+outside load (on run 08's products, 13.1 ps at ``m_axis_res_tvalid`` at 5 fF, 2.6 ps
+per fF, the steepest of all outputs). This Elmore term ignores the wire's resistive
+shielding, so the models are late by up to 7.6 ps at the checked loads in run 09
+(5.6 ps in run 08) and grow pessimistic with load: on run 08's products at FF at
+``m_axis_res_tvalid`` the model was 18.5 ps late at 20 fF and 45.8 ps late at 50 fF
+(without the term, 34 and 85 ps early). Transition tables are not corrected. The
+block's derates raise the setup and hold figures at the inputs by up to 23 ps at SS and
+14 ps at FF in run 09, which the SoC must keep as margin, because the models carry no
+derate.
 
 11. Open items
 ==============
 
-The final database of flow run 08 passes sign-off (record of run 08). The items below
-are open.
+The final database of flow run 09 passes sign-off with the release bars (record of
+run 09). The items below are open.
 
-* Release 1.0 waits for a clean ``make signoff`` at a commit with the fixed model
-  generator; run 08's own views step failed its FF model check before the fix.
-* Setup at SS passes by 0.13 ps on the path from ``m_axis_res_tready`` to a clock-gate
-  enable in ``u_out``, and hold at FF by 2.7 ps. The result link's neighbour should
-  drive ``m_axis_res_tready`` from a register near the pin.
+* Setup at SS passes by 10.0 ps in run 09 (0.13 ps in run 08) on the path from
+  ``m_axis_res_tready`` to a clock-gate enable in ``u_out``, and hold at FF by 3.1 ps.
+  The result link's neighbour should drive ``m_axis_res_tready`` from a register near
+  the pin.
+* Hold inside the block passes by 3.1 ps at FF. Timed flat in the SoC, with the SoC's
+  clock arrival and parasitics around the block, internal hold may read a few ps worse
+  than the block alone; this was not tried, so the SoC should time the block flat at
+  FF once.
+* ``clk_core`` skew at SS is 73.4 ps of the 80 ps allowed in run 09.
 * The timing models describe mode ``func`` only, without derates. Their clock-to-output
   arcs carry the latest arrival also at FF, and their port wire term is an Elmore bound,
-  late by up to 5.6 ps at the checked loads and more at heavier ones (section 10).
+  late by up to 7.6 ps at the checked loads and more at heavier ones (section 10).
 * The SRAM timing views are typical only, so SRAM paths and the macro power are
   estimates.

@@ -8,57 +8,55 @@ by V on the same array and sends INT8 results on a second 256-bit link. Scales, 
 and mode sit behind a 32-bit AXI4-Lite bus. The block is one flat ASAP7 hard macro at
 1.0625 GHz with nine SRAM macros, built here from RTL towards a signed-off GDS.
 
-![Routed block, flow run 08](runs/08_final.png)
+![Routed block, flow run 09](runs/09_final.png)
 
-*Final block of flow run 08, drawn by `make image IMAGE_STAGE=6_final`: token macros of
+*Final block of flow run 09, the release run, drawn by `make image IMAGE_STAGE=6_final`: token macros of
 bank 0 on the west edge and bank 1 on the east, score and bias macros south; array blue,
 softmax lanes yellow, probability lanes orange, stage purple, output green, window red,
 clock cells black. Filler and decoupling cells are left out.*
 
 ## Status
 
-The block **passes sign-off**. Flow run 08 took the frozen RTL from a fresh clone of
-commit 2bab1cf with an empty build folder to a routed GDS, with the supply mesh at
-10.8 um, a wide-wire clock trunk and a crossing hold margin, and `make signoff` ran the
-full `signoff run --record` on its final database with an empty pending list. Its
-verdict is **SIGNOFF PASS**: 28 checks pass and six have nothing to judge (frozen,
-antenna, rebuilt, levels, faults, record). Every own check passes on the final
-products. The same `make signoff` failed in its views step: the FF timing model came
-8.2 ps early at one output against its check's 8 ps tolerance. The model generator was
-fixed after the run (commit 2621668), and the models rebuilt from the same final
-products pass their check at both corners, but no clean run at that commit has yet
-shown it, so release 1.0 is not made. The RTL is frozen as of commit 7407b61, with the
-final outline in the specification, section 8.
+**Release 1.0** is commit 5cc04b2, signed off in flow run 09. From a fresh clone of that
+commit with an empty build folder, `make signoff` took the frozen RTL to a routed GDS
+and passed every own check and both checks of the hand-off views; its sign-off step
+stopped at once, because `--record` and `--release` cannot go together, and
+`signoff run --release` then ran alone on the same final database with an empty
+pending list. Its verdict is **SIGNOFF PASS**: 29 checks pass, among them the record
+(every main figure within 2% of run 08's), and five have nothing to judge (frozen,
+antenna, rebuilt, levels, faults). The RTL is frozen as of commit 7407b61, with the
+final outline in the specification, section 8. Commits after the release change the
+flow's synthesis, the checks and the documents only (see "Building and testing").
 
 The table below gives the targets of the statement of work against what has been
-measured. "Sign-off of run 08" is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of commit 2bab1cf with an empty build folder, whose `signoff run --record` wrote the
-main figures now in `runs/signoff.csv`; the run record is `runs/08_signoff.rst`.
+measured. "Release sign-off" is that `signoff run --release` of flow run 09; the run
+record is `runs/09_release.rst`, and `runs/signoff.csv` holds the record of run 08 that
+it was held to.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | 9,600 cycles per window at 4 columns (6,400 at 6) | 8,256 cycles (5,504 scaled to 6 columns) | bench `+test=workload`, sign-off of run 08 |
-| results | bit-exact with the reference model | 12 of 12 bench items pass on the RTL; the bench passes on the final netlist | sign-off of run 08 (bench, gatesim) |
-| coverage | 90% of lines and branches | 100% of lines and branches | sign-off of run 08 (coverage) |
-| mutants | 85% of 30, 70% of 20 in control | bars met: 27 of 30 caught (90%), 18 of 20 in control (90%) | sign-off of run 08 (mutants) |
-| setup at SS | met | +0.1 ps at SS, from `m_axis_res_tready` to a clock-gate enable in `u_out`; every mode and corner met | sign-off of run 08 (slack) |
-| hold at every corner | met | +2.7 ps at FF, to an SRAM write enable; every mode and corner met | sign-off of run 08 (slack) |
-| insertion delay | 350 ps `clk_core`, 420 ps `clk_ctrl` | 339.1 ps `clk_core`, 296.0 ps `clk_ctrl` at SS (228.0 and 198.9 at FF) | `make own-checks-final`, flow run 08 |
-| skew | 80 ps over every sink | 48.6 ps at SS, 33.4 ps at FF | `make own-checks-final`, flow run 08 |
-| slew | 0.32 ns | no pin over at any corner | sign-off of run 08 (electrical) |
-| SLVT share | at most 25% of cells | 3.12% of 118,103 standard cells | `make own-checks-final`, flow run 08 |
-| clock gating | at least 90% of flops gated | 98.33% of 16,061 flops | `make own-checks-final`, flow run 08 |
-| scan | every flop on a chain, about 16 chains | 16 chains of 1,003 or 1,004 flops; all 16 shift clean for 1,068 cycles at 100 MHz on the final netlist | `make own-checks-final`, flow run 08 |
-| known outputs after reset | no control output unknown | none unknown over 400 cycles | `make own-checks-final`, flow run 08 |
-| bit-slice placement | every scripted register in its slice | 6,384 of 6,384 in 472 slices; slice timing met at SS (+18.1 ps) and FF (+5.0 ps hold) | `make own-checks-final` and `make slice-acceptance`, flow run 08 |
-| outline | die at most 52,667 um2 | 281.07 x 187.38 um (52,667 um2), core 274.59 x 183.06 um | sign-off of run 08 (goals) |
-| cell area | -- | 16,342 um2 of standard cells (118,103 placed cells) and 12,497 um2 of macros, 57.6% of the core | sign-off of run 08 |
-| routing | M1 to M7 signals, M8 and M9 power | no router violation, open or short; 829 mm of wire on M2 to M7, 1.10 million vias | sign-off of run 08 (routing) |
-| power | -- | 93.7 mW at 1.0625 GHz on the workload, 58.0 mW of it in the macros (by estimate) | sign-off of run 08 (power) |
-| static IR drop | 3% per rail | 1.79% on VDD, 2.33% on VSS (3.02% and 3.39% in run 07) | sign-off of run 08 (ir) |
-| DRC | clean | passes (258 rules of the kit's deck); `make grid-drc` 0 markers on the grid alone | sign-off of run 08 (drc) |
-| LVS, antennas | clean | LVS passes (metal traced to every pin); the kit has no antenna rules | sign-off of run 08 (lvs, antenna) |
-| hand-off views | LEF read back; models agree with the block | LEF read back; the FF model failed its check in run 08 (8.2 ps early at `m_axis_res_tvalid`); with the port wire term (commit 2621668) `make views` on run 08's build folder passes both model checks | `make views`, `make views-check` |
+| throughput | 9,600 cycles per window at 4 columns (6,400 at 6) | 8,256 cycles (5,504 scaled to 6 columns) | bench `+test=workload`, release sign-off |
+| results | bit-exact with the reference model | 12 of 12 bench items pass on the RTL; the bench passes on the final netlist | release sign-off (bench, gatesim) |
+| coverage | 90% of lines and branches | 100% of lines and branches | release sign-off (coverage) |
+| mutants | 85% of 30, 70% of 20 in control | bars met: 27 of 30 caught (90%), 18 of 20 in control (90%) | release sign-off (mutants) |
+| setup at SS | met | +10.0 ps at SS, from `m_axis_res_tready` to a clock-gate enable in `u_out`; every mode and corner met | release sign-off (slack) |
+| hold at every corner | met | +3.1 ps at FF, on a scan path in a softmax lane; every mode and corner met | release sign-off (slack) |
+| insertion delay | 350 ps `clk_core`, 420 ps `clk_ctrl` | 340.8 ps `clk_core`, 296.2 ps `clk_ctrl` at SS (227.0 and 197.3 at FF) | `make own-checks-final`, flow run 09 |
+| skew | 80 ps over every sink | 73.4 ps at SS, 48.9 ps at FF | `make own-checks-final`, flow run 09 |
+| slew | 0.32 ns | no pin over at any corner | release sign-off (electrical) |
+| SLVT share | at most 25% of cells | 3.10% of 117,815 standard cells | `make own-checks-final`, flow run 09 |
+| clock gating | at least 90% of flops gated | 98.33% of 16,061 flops | `make own-checks-final`, flow run 09 |
+| scan | every flop on a chain, about 16 chains | 16 chains of 1,003 or 1,004 flops; all 16 shift clean for 1,068 cycles at 100 MHz on the final netlist | `make own-checks-final`, flow run 09 |
+| known outputs after reset | no control output unknown | none unknown over 400 cycles | `make own-checks-final`, flow run 09 |
+| bit-slice placement | every scripted register in its slice | 6,384 of 6,384 in 472 slices; slice timing met at SS (+15.6 ps) and FF (+3.1 ps hold) | `make own-checks-final` and `make slice-acceptance`, flow run 09 |
+| outline | die at most 52,667 um2 | 281.07 x 187.38 um (52,667 um2), core 274.59 x 183.06 um | release sign-off (goals) |
+| cell area | -- | 16,319 um2 of standard cells (117,815 placed cells) and 12,497 um2 of macros, 57.6% of the core | release sign-off |
+| routing | M1 to M7 signals, M8 and M9 power | no router violation, open or short; 822 mm of wire on M2 to M7, 1.10 million vias | release sign-off (routing) |
+| power | -- | 93.7 mW at 1.0625 GHz on the workload, 58.0 mW of it in the macros (by estimate) | release sign-off (power) |
+| static IR drop | 3% per rail | 1.80% on VDD, 2.35% on VSS | release sign-off (ir) |
+| DRC | clean | passes (258 rules of the kit's deck); `make grid-drc` 0 markers on the grid alone | release sign-off (drc) |
+| LVS, antennas | clean | LVS passes (metal traced to every pin); the kit has no antenna rules | release sign-off (lvs, antenna) |
+| hand-off views | LEF read back; models agree with the block | LEF read back; both models agree with the block within 8 ps (setup and hold exactly; at `m_axis_res_tvalid` the SS model is 7.6 ps late) | `make views`, flow run 09 |
 
 What is closed:
 
@@ -76,29 +74,41 @@ What is closed:
   trunk, global and detailed routing with fillers, an ECO on the routed database,
   extraction and GDS;
 * the own checks of what sign-off does not measure, each seen to fail on a bad input
-  (`tests/ownchecks/README.rst`), all passing on run 08;
-* the bit-slice acceptance on the final database (`runs/08_signoff.rst`, section 7);
-* CI within its aim of 20 minutes (12.8 minutes measured).
+  (`tests/ownchecks/README.rst`), all passing on run 09;
+* the bit-slice acceptance on the final database (`runs/09_release.rst`, section 5);
+* the hand-off views with their checks, and the integration notes;
+* release 1.0 (commit 5cc04b2, flow run 09, `signoff run --release` passing with
+  nothing pending);
+* repeatable synthesis, checked by `make synth-repeat` in CI (after the release);
+* CI within its aim of 20 minutes (12.8 minutes measured at commit ebe98fa).
 
 What is open:
 
-* Release 1.0: `make signoff` from a clean checkout at a commit with the fixed model
-  generator, then `signoff run --release`. Run 08 ran at 2bab1cf, before the fix.
-* Setup at SS passes by 0.1 ps on one path, from the input `m_axis_res_tready` through
-  logic to the enable of a clock gate in `u_out`. An input that reaches a clock-gate
-  enable through logic is a structure question (where the port is registered, or the
-  enable's cone); the RTL is frozen, so it is listed and not changed. Hold at FF passes
-  by 2.7 ps.
-* The timing models carry no derates (up to 22 ps at the inputs at SS), and their
-  port wire term is an Elmore bound that grows pessimistic with the outside load
-  (integration notes, section 10).
+* Setup at SS passes by 10.0 ps in run 09 and passed by 0.1 ps in run 08, on the same
+  kind of path: the input `m_axis_res_tready` through logic to the enable of a clock
+  gate in `u_out`. The margin is the placement's draw. An input that reaches a
+  clock-gate enable through logic is a structure question (where the port is
+  registered, or the enable's cone); the RTL is frozen, so it is listed and not
+  changed.
+* Thin margins in run 09: hold at FF passes by 3.1 ps, `clk_core` skew at SS is 73.4 ps
+  of 80, insertion 340.8 ps of 350, and the SS model is 7.6 ps late at
+  `m_axis_res_tvalid` against its check's 8 ps tolerance.
+* The release run's synthesis did not repeat run 08's (another netlist of the same
+  cells), so runs 08 and 09 differ from placement on. Synthesis repeats since commit
+  32db337, after the release; the flow at that commit has run only through global
+  placement.
+* The timing models carry no derates (up to 23 ps at the inputs at SS in run 09),
+  and their port wire term is an Elmore bound that grows pessimistic with the outside
+  load (integration notes, section 10).
 * The ECO stage's detailed routing is not incremental: with only the touched nets'
   wires removed, the router reached 1.1 million markers early in its first iteration
   (run 07), so every signal net is routed again within its guides (placement and global
-  routing stay incremental). It took 74 minutes in run 08.
-* Placement repair leaves BUFx10 buffers with up to 106 loads in `u_out`, whose slew
-  reached 385 ps after routing; the ECO splits them. A fanout bound at placement would
-  keep such nets from forming.
+  routing stay incremental). It took 82 minutes in run 09.
+* Slew after routing: the ECO repairs it (32 pins over the limit in run 09, up to
+  341 ps, in the softmax lanes; BUFx10 placement buffers with up to 106 loads in `u_out`
+  in runs 06 to 08). A fanout bound at placement would keep the latter from forming.
+* `make signoff SIGNOFF_FLAGS="--record --release"` stops its sign-off step, since the
+  two flags cannot go together; the release run is `signoff run --release` on its own.
 * Duplicated session set-up between the flow's stage scripts.
 
 The planned size of about 50,000 cells is not met by this architecture in ASAP7: the
@@ -161,10 +171,11 @@ same netlist byte for byte. From one netlist, two runs at three threads gave ide
 databases through global placement, in two clones. The flow after synthesis at this
 commit has run only through global placement.
 
-From a clean checkout, `make signoff` took about four and a half hours on eight cores in flow run 08: 2 minutes of synthesis, 16 of placement, 11 for the clock
-tree, 41 for global routing and its repair, 62 of detailed routing, 74 for the ECO stage
-(which routes every signal net again), 4 for the final stage and GDS, and about an hour
-of sign-off with the own checks and the views beside it.
+From a clean checkout, the flow to GDS took 3 hours 48 minutes on eight cores in flow
+run 09: 1 minute of synthesis, 15 of placement, 10 for the clock tree, 40 for global
+routing and its repair, 75 of detailed routing, 82 for the ECO stage (which routes
+every signal net again) and 5 for the final stage and GDS. The sign-off command then
+took an hour on seven cores, with the own checks and the views beside it.
 
 ## Hand-off views
 
