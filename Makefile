@@ -234,6 +234,9 @@ clock-check: $(BUILD)/$(CLOCK_STAGE).odb
 
 ci-flow: global checks early synth-repeat
 
+# Result ready ECO on the final block
+include eco/eco.mk
+
 # ============================================================================
 # Verification
 # ============================================================================
@@ -261,18 +264,23 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(FUNCTION_OUT)
 
-# Sign-off of the routed block: the flow to GDS, then the sign-off command in
-# every mode beside the own checks and the views (SIGNOFF_FLAGS=--record keeps
-# the figures). Every part runs, and the target fails after the last.
+# Sign-off of the released block and of its ECO: the flow to GDS, the ECO on
+# its final database, then the sign-off command on both configurations beside
+# the own checks and the views of the ECO's database (SIGNOFF_FLAGS=--record
+# keeps the figures). Every part runs, and the target fails after the last.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.gds
+FROZEN_CORES  ?= $(SIGNOFF_CORES)
+
+signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & sign=$$!; \
-	$(MAKE) --no-print-directory own-checks-final > $(BUILD)/own_checks_final.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory views > $(BUILD)/views.log 2>&1 & views=$$!; \
-	wait $$sign || status=1; tail -n 60 $(BUILD)/signoff.log; \
-	wait $$own || status=1; cat $(BUILD)/own_checks_final.log; \
-	wait $$views || status=1; tail -n 40 $(BUILD)/views.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & frozen=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-checks > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory eco-views > $(ECO_BUILD)/views.log 2>&1 & views=$$!; \
+	wait $$frozen || status=1; tail -n 60 $(BUILD)/signoff.log; \
+	wait $$eco || status=1; tail -n 60 $(ECO_BUILD)/signoff.log; \
+	wait $$own || status=1; cat $(ECO_BUILD)/own_checks.log; \
+	wait $$views || status=1; tail -n 40 $(ECO_BUILD)/views.log; \
 	exit $$status
 
 record: $(BUILD)/6_final.gds

@@ -78,8 +78,10 @@ final-slice-timing-ss final-slice-timing-ff: final-slice-timing-%:
 final-scan-shift:
 	$(call logged,scan_shift,$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_DB) --work $(FINAL_CHECKS_DIR)/scan)
 
+FOUR_STATE_ARGS ?=
+
 final-four-state:
-	$(call logged,four_state,$(PYTHON) scripts/four_state_sim.py --work $(FINAL_CHECKS_DIR)/four_state)
+	$(call logged,four_state,$(PYTHON) scripts/four_state_sim.py --work $(FINAL_CHECKS_DIR)/four_state $(FOUR_STATE_ARGS))
 
 # Every check runs, and the target fails after the last if any one failed.
 own-checks-final:
@@ -108,3 +110,28 @@ slice-acceptance:
 	  --output $(FINAL_CHECKS_DIR)/slice_acceptance.rst --openroad "$(OPENROAD)" \
 	  > $(FINAL_CHECKS_DIR)/slice_acceptance.log 2>&1; status=$$?; \
 	  cat $(FINAL_CHECKS_DIR)/slice_acceptance.log; exit $$status
+
+# ============================================================================
+# Input ports into clock-gate enables
+# ============================================================================
+# A clock gate takes its clock above the registers that the port budgets count
+# from, so an enable behind a port has less of the period. A path from a port
+# in GATE_FORBIDDEN fails. One corner a session, and every corner runs.
+GATE_DB        ?= $(FINAL_DB)
+GATE_SPEF      ?= $(FINAL_SPEF)
+GATE_SDC       ?= $(FINAL_SDC)
+GATE_CORNERS   ?= ss tt ff
+GATE_FORBIDDEN ?= m_axis_res_tready
+
+.PHONY: gate-enables
+
+gate-enables:
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	@status=0; \
+	for corner in $(GATE_CORNERS); do \
+	  CHECK_DB=$(GATE_DB) CHECK_SPEF=$(GATE_SPEF) CHECK_SDC=$(GATE_SDC) CHECK_CORNER=$$corner \
+	    CHECK_FORBIDDEN_PORTS="$(GATE_FORBIDDEN)" CHECK_REPORT=$(FINAL_CHECKS_DIR)/gate_enables_$$corner.rpt \
+	    $(OPENROAD) scripts/check_gate_enables.tcl > $(FINAL_CHECKS_DIR)/gate_enables_$$corner.log 2>&1 || status=1; \
+	  grep -v '^\[WARNING' $(FINAL_CHECKS_DIR)/gate_enables_$$corner.log; \
+	done; \
+	exit $$status

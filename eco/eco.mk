@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# eco.mk : result ready ECO on the released block
+# ----------------------------------------------------------------------------
+
+ECO_BUILD      := $(BUILD)/eco
+ECO_PATCH      := eco/ready_gate.patch
+ECO_DESIGN     := $(ECO_BUILD)/design.json
+ECO_RTL_FILES   = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
+
+.PHONY: eco-rtl eco-synth eco-route eco-final eco-views eco-checks release record-eco
+
+# ============================================================================
+# Patched RTL and its synthesis
+# ============================================================================
+# The frozen RTL is copied and patched, and the sign-off of the ECO reads the
+# copy through a design file of its own.
+ECO_RTL_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(ECO_PATCH) eco/design_json.py
+
+eco-rtl: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_RTL_INPUTS) FORCE
+	$(call stage,$@,$(ECO_RTL_INPUTS),eco_rtl, \
+	  rm -rf $(ECO_BUILD)/rtl && mkdir -p $(ECO_BUILD)/rtl && cp $(RTL_FILES) $(ECO_BUILD)/rtl/ && \
+	  patch -s -p1 -d $(ECO_BUILD) < $(ECO_PATCH) && \
+	  $(PYTHON) eco/design_json.py $(DESIGN_JSON) $(ECO_BUILD) > $@)
+
+# The patched netlist is the reference of the ECO's equivalence check.
+ECO_SYNTH_INPUTS = $(ECO_DESIGN) $(ECO_RTL_FILES) flow/lib/synth.tcl $(PLATFORM_TCL) $(BLOCK_SETUP)
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) FORCE
+	$(call stage,$@,$(ECO_SYNTH_INPUTS),eco_synth, \
+	  BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_OUTPUT=$@ $(YOSYS) -c flow/lib/synth.tcl)
+
+# ============================================================================
+# ECO on the final database
+# ============================================================================
+ECO_ROUTE_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/ready_gate.tcl flow/lib/routing.tcl \
+                    $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
+
+eco-route: $(ECO_BUILD)/7_eco.odb
+
+$(ECO_BUILD)/7_eco.odb: $(BUILD)/6_final.gds FORCE
+	$(call stage,$@,$(ECO_ROUTE_INPUTS),7_eco, \
+	  BUILD_DIR=$(ECO_BUILD) STAGE_INPUT=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef \
+	    SDC_FILES="$(SDC_FILES)" STAGE_OUTPUT=$@ $(OPENROAD) eco/ready_gate.tcl)
+
+ECO_FINAL_INPUTS := $(ECO_BUILD)/7_eco.odb flow/lib/final.tcl flow/lib/reports.tcl flow/lib/gds.py \
+                    $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
+
+eco-final: $(ECO_BUILD)/7_final.gds
+
+$(ECO_BUILD)/7_final.gds: $(ECO_BUILD)/7_eco.odb FORCE
+	$(call stage,$@,$(ECO_FINAL_INPUTS),7_final, \
+	  BUILD_DIR=$(ECO_BUILD) STAGE_INPUT=$(ECO_BUILD)/7_eco.odb SDC_FILES="$(SDC_FILES)" \
+	    STAGE_OUTPUT=$(ECO_BUILD)/7_final.odb $(OPENROAD) flow/lib/final.tcl && \
+	  $(PYTHON_EXE) flow/lib/gds.py $(ECO_BUILD)/7_final.def $@ --top $(DESIGN) \
+	    --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) \
+	    --cells $(GDS_CELLS) --allow-empty 'fakeram.*')
+
+# ============================================================================
+# Views and own checks of the ECO's database
+# ============================================================================
+ECO_VIEWS = VIEWS_DIR=$(ECO_BUILD)/views VIEWS_DB=$(ECO_BUILD)/7_final.odb VIEWS_SPEF=$(ECO_BUILD)/7_final.spef \
+            VIEWS_GDS=$(ECO_BUILD)/7_final.gds VIEWS_NETLIST=$(ECO_BUILD)/7_final.v \
+            VIEWS_PWR_NETLIST=$(ECO_BUILD)/7_final.pwr.v
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+ECO_CHECKS = FINAL_DB=$(ECO_BUILD)/7_final.odb FINAL_SPEF=$(ECO_BUILD)/7_final.spef \
+             COVERAGE_NET=$(ECO_BUILD)/1_synth.v FINAL_CHECKS_DIR=$(CHECKS_DIR)/eco \
+             FOUR_STATE_ARGS="--replace rtl/swa_out.sv=$(ECO_BUILD)/rtl/swa_out.sv"
+
+# Every check runs, and the target fails after the last if any one failed.
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-final $(ECO_CHECKS) || status=1; \
+	echo "== gate-enables"; \
+	$(MAKE) --no-print-directory gate-enables $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# ============================================================================
+# Release bars
+# ============================================================================
+# --release and --record cannot go together, so each has a target of its own.
+release: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/$(DESIGN)_eco.release
+
+record-eco: $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN)_eco.record
