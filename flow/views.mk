@@ -10,11 +10,12 @@ VIEWS_NETLIST     ?= $(BUILD)/6_final.v
 VIEWS_PWR_NETLIST ?= $(BUILD)/6_final.pwr.v
 VIEWS_CORNERS     := ss ff
 VIEWS_MODES       := func shift
+VIEWS_STA         ?= sta -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 VIEW            = $(VIEWS_DIR)/$(DESIGN)
 VIEWS_MODEL_SDC = $(VIEW).model.sdc
 VIEWS_LIBERTY   = $(foreach corner,$(VIEWS_CORNERS),$(VIEW)_$(corner).lib)
-VIEWS_SDC       = $(foreach mode,$(VIEWS_MODES),$(VIEW).$(mode).sdc)
+VIEWS_SDC       = $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEW)_$(corner).$(mode).sdc))
 VIEWS_FILES     = $(VIEW).gds $(VIEW).lef $(VIEWS_LIBERTY) $(VIEW).v $(VIEW).pwr.v $(VIEW).spef $(VIEWS_SDC)
 
 .PHONY: views views-check
@@ -63,14 +64,18 @@ $(VIEWS_MODEL_SDC): constraints/$(DESIGN).func.sdc flow/lib/model_sdc.py
 MODEL_INPUTS = $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) flow/lib/timing_model.tcl flow/lib/timing_model_fix.py \
                $(PLATFORM_TCL) $(BLOCK_SETUP) $(BACKEND_SETUP)
 
+# The derates that the writer leaves out are measured in the same session
+# and put into the tables by the fix.
 $(VIEWS_LIBERTY): $(VIEW)_%.lib: $(VIEWS_MODEL_SDC) FORCE
 	$(call view,$@,$(MODEL_INPUTS),liberty_$*, \
 	  VIEW_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEW_OUTPUT=$@ \
-	    $(OPENROAD) flow/lib/timing_model.tcl && \
-	  $(PYTHON) flow/lib/timing_model_fix.py $@ --port clk_ctrl_out --clock clk_core --spef $(VIEWS_SPEF))
+	  VIEW_DERATES=$(VIEWS_DIR)/log/liberty_$*.derates $(OPENROAD) flow/lib/timing_model.tcl && \
+	  $(PYTHON) flow/lib/timing_model_fix.py $@ --port clk_ctrl_out --clock clk_core --spef $(VIEWS_SPEF) \
+	    --derates $(VIEWS_DIR)/log/liberty_$*.derates)
 
-# Each model against the block's own timing at its corner
-views-check: $(VIEWS_LIBERTY)
+# Each model against the block's derated timing at its corner, and each
+# hand-off SDC in a plain timer against the block's own constraints
+views-check: $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEW).v $(VIEW).spef
 	@mkdir -p $(VIEWS_DIR)/check
 	@status=0; for corner in $(VIEWS_CORNERS); do \
 	  $(PYTHON) scripts/check_liberty_views.py --liberty $(VIEW)_$$corner.lib --corner $$corner \
@@ -78,10 +83,18 @@ views-check: $(VIEWS_LIBERTY)
 	    --report $(VIEWS_DIR)/check/liberty_$$corner.rpt --openroad "$(OPENROAD)" \
 	    > $(VIEWS_DIR)/check/liberty_$$corner.log 2>&1 || status=1; \
 	  cat $(VIEWS_DIR)/check/liberty_$$corner.log; \
-	done; exit $$status
+	done; \
+	for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
+	  $(PYTHON) scripts/check_handoff_sdc.py --handoff $(VIEW)_$$corner.$$mode.sdc --corner $$corner \
+	    --constraints constraints/$(DESIGN).$$mode.sdc --db $(VIEWS_DB) --netlist $(VIEW).v --spef $(VIEW).spef \
+	    --report $(VIEWS_DIR)/check/sdc_$$corner.$$mode.rpt --openroad "$(OPENROAD) -threads $(NUM_THREADS)" \
+	    --sta "$(VIEWS_STA)" \
+	    > $(VIEWS_DIR)/check/sdc_$$corner.$$mode.log 2>&1 || status=1; \
+	  cat $(VIEWS_DIR)/check/sdc_$$corner.$$mode.log; \
+	done; done; exit $$status
 
 # ============================================================================
-# Netlists, parasitics and constraints
+# Netlists and parasitics
 # ============================================================================
 # The kit has one set of extraction rules, so one SPEF serves SS and FF.
 $(VIEW).v: FORCE
@@ -93,5 +106,18 @@ $(VIEW).pwr.v: FORCE
 $(VIEW).spef: FORCE
 	$(call view,$@,$(VIEWS_SPEF),spef,cp $(VIEWS_SPEF) $@)
 
-$(VIEWS_SDC): $(VIEW).%.sdc: FORCE
-	$(call view,$@,constraints/$(DESIGN).$*.sdc,sdc_$*,cp constraints/$(DESIGN).$*.sdc $@)
+# ============================================================================
+# Hand-off constraints
+# ============================================================================
+# The block's constraints place the port budgets with the sign-off command's
+# at_mean_arrival, which a plain timer lacks. The hand-off constraints carry
+# them as numbers for this layout, one file a corner and mode.
+SDC_VIEW_INPUTS  = $(VIEWS_DB) $(VIEWS_SPEF) flow/lib/handoff_sdc.tcl $(PLATFORM_TCL) $(BLOCK_SETUP) $(BACKEND_SETUP)
+view_corner      = $(firstword $(subst ., ,$(1)))
+view_constraints = constraints/$(DESIGN).$(lastword $(subst ., ,$(1))).sdc
+
+$(VIEWS_SDC): $(VIEW)_%.sdc: FORCE
+	$(call view,$@,$(call view_constraints,$*) $(SDC_VIEW_INPUTS),sdc_$*, \
+	  VIEW_CORNER=$(call view_corner,$*) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_SDC=$(call view_constraints,$*) \
+	  VIEW_OUTPUT=$@.new $(OPENROAD) flow/lib/handoff_sdc.tcl && mv $@.new $@)

@@ -14,6 +14,8 @@ import sys
 FIGURES = [
     ("setup", "s_axis_tok_tdata[0]", "clk_core", 0),
     ("hold", "s_axis_tok_tdata[0]", "clk_core", 0),
+    ("setup", "m_axis_res_tready", "clk_core", 0),
+    ("hold", "m_axis_res_tready", "clk_core", 0),
     ("setup", "s_axil_wdata[0]", "clk_ctrl", 0),
     ("hold", "s_axil_wdata[0]", "clk_ctrl", 0),
     ("output", "m_axis_res_tvalid", "clk_core", 5),
@@ -21,13 +23,15 @@ FIGURES = [
     ("clock", "clk_ctrl_out", "clk_core", 10),
 ]
 
+# Each figure is held to the block's derated timing, which the model carries.
 # Setup and hold figures are single numbers in the model and must agree to
 # rounding. Output tables run over the whole net's load and are read at the
 # outside load plus the pin's own. The writer's tables follow the driver
 # alone; the model's generator adds the port wire's resistance times the
-# outside load, an Elmore bound that leaves the model up to 5.6 ps late at the
-# checked loads of flow run 08. Without it the model was 8.2 ps early at
-# m_axis_res_tvalid at FF, whose port wire is the longest checked.
+# outside load, an Elmore bound that leaves the model up to 7.4 ps late at the
+# checked loads of flow run 09. Without it the model was 8.2 ps early at
+# m_axis_res_tvalid at FF in flow run 08, whose port wire is the longest
+# checked.
 TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "output": 8.0, "clock": 8.0}
 
 CORNERS = {"ss": (0.63, 100.0), "ff": (0.77, 0.0)}
@@ -193,7 +197,8 @@ def block_figures(arguments, report):
         elif line.startswith("FIGURE"):
             words = line.split()
             try:
-                found[(words[1], words[2])] = (float(words[4]), words[5], " ".join(words[6:]))
+                derated = None if words[5] == "--" else float(words[5])
+                found[(words[1], words[2])] = (derated, float(words[4]), " ".join(words[6:]))
             except (IndexError, ValueError):
                 failures.append(f"unparsed line: {line}")
     if run.returncode != 0 or not run.stdout.rstrip().endswith("port_timing: done"):
@@ -248,24 +253,25 @@ def main():
     failures += session_failures
 
     print(f"{'figure':7} {'port':20} {'clock':9} {'model ps':>9} {'block ps':>9} {'diff':>7} {'limit':>6} "
-          f"{'derated':>9}  block path")
+          f"{'underated':>9}  block path")
     for kind, port, clock, load in FIGURES:
         try:
             model = model_figure(cell, kind, port, load)
         except (LookupError, ValueError) as error:
             failures.append(f"{kind} at {port}: {error}")
             model = None
-        measured, derated, detail = block.get((kind, port), (None, "--", ""))
+        measured, underated, detail = block.get((kind, port), (None, None, ""))
         if measured is None:
-            failures.append(f"{kind} at {port}: no figure from the block's timing")
+            failures.append(f"{kind} at {port}: no derated figure from the block's timing")
         model_text = "--" if model is None else f"{model:9.2f}"
         block_text = "--" if measured is None else f"{measured:9.2f}"
+        underated_text = "--" if underated is None else f"{underated:9.2f}"
         difference = None if model is None or measured is None else model - measured
         difference_text = "--" if difference is None else f"{difference:+7.2f}"
         print(f"{kind:7} {port:20} {clock:9} {model_text:>9} {block_text:>9} {difference_text:>7} "
-              f"{TOLERANCE_PS[kind]:6.1f} {derated:>9}  {detail}")
+              f"{TOLERANCE_PS[kind]:6.1f} {underated_text:>9}  {detail}")
         if difference is not None and abs(difference) > TOLERANCE_PS[kind]:
-            failures.append(f"{kind} at {port}: model {model:.2f} ps, block {measured:.2f} ps, "
+            failures.append(f"{kind} at {port}: model {model:.2f} ps, derated block {measured:.2f} ps, "
                             f"{difference:+.2f} ps beyond {TOLERANCE_PS[kind]} ps")
 
     for failure in failures:
@@ -274,7 +280,8 @@ def main():
     if failures:
         print(f"check_liberty_views: {name} failed at {arguments.corner.upper()} with {len(failures)} failures")
         return 1
-    print(f"check_liberty_views: {name} agrees with the block at {arguments.corner.upper()} in {len(FIGURES)} figures")
+    print(f"check_liberty_views: {name} agrees with the derated block at {arguments.corner.upper()} "
+          f"in {len(FIGURES)} figures")
     return 0
 
 

@@ -24,9 +24,20 @@
 # pin's own capacitance get nothing. One set of extraction rules serves both
 # corners, so the same resistance applies at SS and FF. On a mesh the
 # shortest path's resistance is taken, which is never below the true one.
+#
+# The writer leaves the block's derates out. The model session measures the
+# derated less the underated figure at every port. Each setup and hold value
+# moves by that difference. An output's latest arrival with no outside load
+# is its table read at the pin's own capacitance, and the table is scaled so
+# that this point grows by the difference, since the late derate scales every
+# delay on the path alike. The port wire term is added after the scaling and
+# is not derated, because that Elmore bound already exceeds the wire's delay
+# by more than the derate would add. Transition tables keep their values, and
+# so do the clock tree arcs, which serve the SoC's clock tree builder.
 
 import argparse
 import heapq
+import math
 import re
 import sys
 
@@ -184,12 +195,116 @@ def add_port_wires(text, wires):
     return "".join(pieces), slopes
 
 
+# ============================================================================
+# Derates
+# ============================================================================
+# timing type: figure measured, tables it corrects
+DERATED = {"setup_rising": ("setup", ("rise_constraint", "fall_constraint")),
+           "hold_rising": ("hold", ("rise_constraint", "fall_constraint")),
+           "rising_edge": ("delay", ("cell_rise", "cell_fall")),
+           "falling_edge": ("delay", ("cell_rise", "cell_fall")),
+           "combinational": ("delay", ("cell_rise", "cell_fall"))}
+UNDERATED = ("min_clock_tree_path", "max_clock_tree_path")
+NUMBER = re.compile(r"[-+]?\d+(\.\d*)?([eE][-+]?\d+)?")
+
+
+def read_derates(path):
+    figures = {}
+    with open(path) as handle:
+        for count, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4 or words[0] not in ("setup", "hold", "delay") or words[2] not in ("rise", "fall"):
+                raise ValueError(f"{path} line {count} is not 'setup|hold|delay PORT rise|fall FIGURE'")
+            if words[3] == "-":
+                continue
+            value = float(words[3])
+            if not math.isfinite(value):
+                raise ValueError(f"{path} line {count} has the figure {words[3]}")
+            figures[(words[0], words[1], words[2])] = value
+    if not figures:
+        raise ValueError(f"{path} holds no derate figure")
+    return figures
+
+
+def table_at(loads, values, load):
+    if len(loads) == 1:
+        return values[0]
+    lower = 0
+    while lower < len(loads) - 2 and load > loads[lower + 1]:
+        lower += 1
+    fraction = (load - loads[lower]) / (loads[lower + 1] - loads[lower])
+    return values[lower] + fraction * (values[lower + 1] - values[lower])
+
+
+def apply_derates(text, figures, clock):
+    changed = {"setup": [], "hold": [], "delay": []}
+    pieces = []
+    position = 0
+    for start, end in groups(text, 0, len(text), r'\bpin\("?[^)"]+"?\)\s*\{'):
+        pin = text[start:end]
+        name = re.match(r'pin\("?([^)"]+)"?\)', pin).group(1)
+        own = re.search(r"\bcapacitance\s*:\s*([-\d.eE+]+)\s*;", pin)
+        arcs = []
+        cursor = 0
+        for arc_start, arc_end in groups(pin, 0, len(pin), r"\btiming\(\)\s*\{"):
+            arc = pin[arc_start:arc_end]
+            kind = re.search(r"\btiming_type\s*:\s*(\w+)\s*;", arc)
+            kind = kind.group(1) if kind else "combinational"
+            if kind in UNDERATED:
+                continue
+            if kind not in DERATED:
+                raise ValueError(f"{name} has a {kind} arc, for which no derate is measured")
+            related = re.search(r'\brelated_pin\s*:\s*"?(\w+)"?\s*;', arc)
+            if kind == "combinational" and (not related or related.group(1) != clock):
+                raise ValueError(f"{name} has a combinational arc that is not from {clock}")
+            figure, tables = DERATED[kind]
+
+            def corrected(match):
+                edge = "rise" if match.group(1) in ("rise_constraint", "cell_rise") else "fall"
+                key = (figure, name, edge)
+                if key not in figures:
+                    raise ValueError(f"no derated {figure} figure for the {edge} of {name}")
+                table = match.group(0)
+                values = re.search(r"\bvalues\s*\(([^;]*)\)\s*;", table)
+                if not values:
+                    raise ValueError(f"a {match.group(1)} table of {name} has no values")
+                shift = figures[key]
+                scale = 1.0
+                if figure == "delay":
+                    index = re.search(r'\bindex_1\s*\(\s*"([^"]*)"', table)
+                    delays = [float(number.group(0)) for number in NUMBER.finditer(values.group(1))]
+                    loads = [float(load) for load in index.group(1).split(",")] if index else [0.0]
+                    if not own or len(loads) != len(delays) or "index_2" in table:
+                        raise ValueError(f"a {match.group(1)} table of {name} is not one load axis")
+                    start = table_at(loads, delays, float(own.group(1)))
+                    if start <= 0:
+                        raise ValueError(f"a {match.group(1)} table of {name} starts at {start:.3f}")
+                    scale, shift = (start + shift) / start, 0.0
+                changed[figure].append(figures[key])
+                new = NUMBER.sub(lambda number: f"{float(number.group(0)) * scale + shift:.5f}", values.group(1))
+                return table[:values.start(1)] + new + table[values.end(1):]
+
+            arc, count = re.subn(r"\b(%s)\([^)]*\)\s*\{[^{}]*\}" % "|".join(tables), corrected, arc)
+            if not count:
+                raise ValueError(f"the {kind} arc of {name} has none of the tables {', '.join(tables)}")
+            arcs.append(pin[cursor:arc_start] + arc)
+            cursor = arc_end
+        arcs.append(pin[cursor:])
+        pieces.append(text[position:start] + "".join(arcs))
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), changed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty")
     parser.add_argument("--port", required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--spef", required=True)
+    parser.add_argument("--derates", required=True)
     arguments = parser.parse_args()
 
     with open(arguments.liberty) as handle:
@@ -238,6 +353,10 @@ def main():
     text = text[:spans[0][0]] + arc + text[spans[1][1]:]
 
     try:
+        text, changed = apply_derates(text, read_derates(arguments.derates), arguments.clock)
+        for figure in changed:
+            if not changed[figure]:
+                raise ValueError(f"no {figure} table was derated")
         text, slopes = add_port_wires(text, port_wires(arguments.spef))
     except (OSError, ValueError) as error:
         sys.exit(f"timing_model_fix: {error}")
@@ -246,6 +365,10 @@ def main():
         handle.write(text)
     print(f"timing_model_fix: {closed} attributes closed, {arguments.port} follows {arguments.clock} "
           "through one positive-unate arc")
+    for figure in ("setup", "hold", "delay"):
+        values = changed[figure]
+        print(f"timing_model_fix: {len(values)} {figure} tables derated, {min(values):+.2f} to {max(values):+.2f} ps "
+              "with no outside load")
     print(f"timing_model_fix: port wire delay added to the delay tables of {len(slopes)} outputs, "
           "steepest in time units per load unit outside:")
     for name in sorted(slopes, key=slopes.get, reverse=True)[:10]:
