@@ -286,7 +286,7 @@ signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
 record: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
 
-test: model-test function
+test: model-test function function-eco
 
 ci:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target NUM_THREADS=$(CI_FLOW_THREADS) \

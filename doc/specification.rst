@@ -465,6 +465,16 @@ Every register group with an enable sits behind a clock gate wrapper whose test 
 is ``scan_en | test_mode``. A group with a reset has its gate opened during reset. At
 least 90% of the flops are gated.
 
+A clock gate is clocked ahead of the registers that the port budgets count from, so an
+enable that depends on an input port has less of the period than a register behind the
+same port. From release 1.1 the output skid buffer's head and spare gates open on
+register outputs only (the spare entry is empty or the head is full, and the token
+buffer drains or a packet is closing), and ``m_axis_res_tready`` acts in the head
+register's data path. A spare entry written in a cycle in which the head beat is taken
+is never read. The ports see no change. The token link's ``tvalid`` and the register
+bus still reach the enables of the window unit and the register file, which have 376 ps
+and 1,035 ps of input budget.
+
 7. Memories
 ===========
 

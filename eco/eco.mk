@@ -8,7 +8,7 @@ ECO_DESIGN     := $(ECO_BUILD)/design.json
 ECO_RTL_FILES   = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-rtl eco-synth eco-route eco-final eco-views eco-checks release record-eco
+.PHONY: eco-rtl eco-synth eco-route eco-final eco-views eco-checks eco-routes function-eco release record-eco
 
 # ============================================================================
 # Patched RTL and its synthesis
@@ -74,13 +74,26 @@ ECO_CHECKS = FINAL_DB=$(ECO_BUILD)/7_final.odb FINAL_SPEF=$(ECO_BUILD)/7_final.s
              COVERAGE_NET=$(ECO_BUILD)/1_synth.v FINAL_CHECKS_DIR=$(CHECKS_DIR)/eco \
              FOUR_STATE_ARGS="--replace rtl/swa_out.sv=$(ECO_BUILD)/rtl/swa_out.sv"
 
+# Only the nets that the ECO stage listed may have new wiring.
+eco-routes:
+	@mkdir -p $(CHECKS_DIR)/eco
+	$(PYTHON) scripts/compare_routes.py $(BUILD)/6_final.def $(ECO_BUILD)/7_final.def \
+	  --touched $(ECO_BUILD)/reports/7_eco.touched.txt --report $(CHECKS_DIR)/eco/routes.rpt
+
 # Every check runs, and the target fails after the last if any one failed.
 eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks-final $(ECO_CHECKS) || status=1; \
 	echo "== gate-enables"; \
 	$(MAKE) --no-print-directory gate-enables $(ECO_CHECKS) || status=1; \
+	echo "== eco-routes"; \
+	$(MAKE) --no-print-directory eco-routes || status=1; \
 	exit $$status
+
+# The bench, coverage and mutants on the patched RTL
+function-eco: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(FUNCTION_OUT)_eco
 
 # ============================================================================
 # Release bars
