@@ -322,38 +322,50 @@ have their ``clk_ctrl_out`` in the same phase (specification, section 5.2).
 ==================
 
 ``make views`` builds the views below from the final database into
-``build/minivet_swa/views``, after ``make final``. It reads the final products as they
-are and writes each view again only when the content of its inputs changes. The LEF is
-read back with the kit's technology LEF in a session of its own, and each timing model
-is compared with the block's own timing at its corner (``make views-check``).
-``make signoff`` builds them too. In flow run 09 the LEF read-back and both model
-checks passed. In the sign-off of flow run 08 the LEF read-back passed and the FF model
-check failed: the writer's output tables leave out the port
-wire's resistance times the outside load, and the model came 8.2 ps early at
-``m_axis_res_tvalid`` against the 8 ps tolerance. The model generator now adds that
-term from the SPEF, and the models rebuilt by ``make views-check`` from the same final
-products pass at both corners.
+``build/minivet_swa/views``, after ``make final``, and ``make eco-views`` builds those of
+the result ready ECO into ``build/minivet_swa/eco/views``. Each reads the final products
+as they are and writes a view again only when the content of its inputs changes. The
+LEF is read back with the kit's technology LEF in a session of its own, each timing
+model is compared with the block's derated timing at its corner, and each constraint
+view is read in a plain OpenSTA session and compared with the block's own constraints
+(``make views-check``).
 
-====================  ==========================  =================  =====  =============================================
- view                 file                        corner             mode   made by
-====================  ==========================  =================  =====  =============================================
- layout               ``minivet_swa.gds``                                   ``make final``, copied
- abstract             ``minivet_swa.lef``                                   ``write_abstract_lef``, read back
- pin list             ``minivet_swa.pins``                                  the database's pins, for the LEF's check
- timing, slow         ``minivet_swa_ss.lib``      SS, 0.63 V, 100 C  func   ``write_timing_model``, one corner a session
- timing, fast         ``minivet_swa_ff.lib``      FF, 0.77 V, 0 C    func   ``write_timing_model``, one corner a session
- netlist              ``minivet_swa.v``                                     ``write_verilog`` in the final stage
- netlist with supply  ``minivet_swa.pwr.v``                                 ``write_verilog -include_pwr_gnd``
- parasitics           ``minivet_swa.spef``        SS and FF                 ``extract_parasitics`` in the final stage
- constraints          ``minivet_swa.func.sdc``    SS and FF          func   copy of the block's constraints
- constraints          ``minivet_swa.shift.sdc``   SS and FF          shift  copy of the block's constraints
-====================  ==========================  =================  =====  =============================================
+====================  ==============================  =================  =====  =============================================
+ view                 file                            corner             mode   made by
+====================  ==============================  =================  =====  =============================================
+ layout               ``minivet_swa.gds``                                       ``make final``, copied
+ abstract             ``minivet_swa.lef``                                       ``write_abstract_lef``, read back
+ pin list             ``minivet_swa.pins``                                      the database's pins, for the LEF's check
+ timing, slow         ``minivet_swa_ss.lib``          SS, 0.63 V, 100 C  func   ``write_timing_model``, derated
+ timing, fast         ``minivet_swa_ff.lib``          FF, 0.77 V, 0 C    func   ``write_timing_model``, derated
+ netlist              ``minivet_swa.v``                                         ``write_verilog`` in the final stage
+ netlist with supply  ``minivet_swa.pwr.v``                                     ``write_verilog -include_pwr_gnd``
+ parasitics           ``minivet_swa.spef``            SS and FF                 ``extract_parasitics`` in the final stage
+ constraints          ``minivet_swa_ss.func.sdc``     SS                 func   ``flow/lib/handoff_sdc.tcl``
+ constraints          ``minivet_swa_ff.func.sdc``     FF                 func   ``flow/lib/handoff_sdc.tcl``
+ constraints          ``minivet_swa_ss.shift.sdc``    SS                 shift  ``flow/lib/handoff_sdc.tcl``
+ constraints          ``minivet_swa_ff.shift.sdc``    FF                 shift  ``flow/lib/handoff_sdc.tcl``
+====================  ==============================  =================  =====  =============================================
 
 The kit has one set of extraction rules, so one SPEF serves both corners. The netlists
-hold the clock tree, the hold buffers and the stitched chains. The constraint files are
-those that the block was signed off with. They place the port budgets with the sign-off
-command's ``at_mean_arrival`` procedure, against the mean clock arrival of this layout,
-so a session that reads them needs the installed sign-off command.
+hold the clock tree, the hold buffers and the stitched chains.
+
+The constraint views hold every constraint of the block's own files but one. The
+block's files place the port budgets against the mean clock arrival with the sign-off
+command's ``at_mean_arrival`` procedure, which a plain timer does not have. The views
+give each budget as a number for this layout and corner instead, and set the clocks
+propagated. Each number is the budget plus the clock's arrival at the register that the
+procedure names, the late arrival for a maximum and the early arrival for a minimum,
+and it is subtracted for output delays. On the final products of flow run 09 at SS,
+``clk_core`` reaches that register 312.6 ps late and 271.7 ps early, so the token
+link's input delay is 688.6 ps at most and 271.7 ps at least. For ``clk_ctrl`` only the
+latency after the control clock gate is counted, because the timer adds the latency up
+to the gate itself. The views therefore hold for one layout, in one file for each
+corner and mode. The check compares the worst setup and hold slack at all 702 ports
+with a tolerance of 0.01 ps, and on run 09's products the two agree to 0.0005 ps in
+both modes at both corners. In mode ``shift`` OpenSTA leaves the registers behind the
+clock gates unclocked, because the gates are held open, so only the 9 ports that reach
+other registers are compared there.
 
 The timing models describe the block in mode ``func`` as follows.
 
@@ -362,11 +374,15 @@ The timing models describe the block in mode ``func`` as follows.
   without drivers, loads and port budgets. The model writer would count a driving cell
   on the clock port into every arc, and the SoC's own driver of ``clk_core`` takes its
   place. The clock-to-output tables run over the load outside the block.
-* They carry no derate and no clock uncertainty, since the model writer leaves both out.
-  The SoC applies its own derates to the delay arcs. The setup and hold figures at the
-  inputs are check values, which cell derates do not reach, so the block's 5% on its
-  internal paths is not in them. The model check prints the derated figure beside each
-  port figure, which shows its size at the checked ports.
+* They carry the block's derates, 5% early and late and 10% on the SRAM macros, but no
+  clock uncertainty. ``write_timing_model`` sets the derates aside while it writes, so
+  the generator measures the block's derated and underated figure at every port in the
+  same session and corrects the tables by the difference. On run 09's products each
+  setup and hold value moves by 16 to 34 ps at SS and by 10 to 20 ps at FF. Each
+  clock-to-output table is scaled so that its value at the pin's own capacitance rises
+  by the difference, and the port wire's resistance times the outside load, which the
+  writer also leaves out, is added afterwards without a derate. The SoC must not derate
+  the model's delay arcs again.
 * Every arc is related to ``clk_core``, the only clock port. The register bus and
   ``irq`` are timed against the ``clk_core`` edge that clocks the control domain, with
   the control clock's latency inside the figures. ``clk_ctrl_out`` follows ``clk_core``
@@ -374,11 +390,11 @@ The timing models describe the block in mode ``func`` as follows.
 * ``clk_core`` carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs with the
   block's earliest and latest clock arrival at its registers at that corner, without
   derates, for the SoC's clock tree.
-* Clock-to-output arcs carry the latest arrival at the corner, also in the FF model. The
-  earliest arrival at the checked outputs is printed by the model check, and the SoC's
-  hold margin at an output is short of what the model shows by their difference.
+* Clock-to-output arcs carry the latest derated arrival at the corner, also in the FF
+  model, so the SoC's hold margin at an output is short of what the model shows by the
+  difference to the earliest arrival with the early derate.
 * ``test_mode`` and ``scan_en`` are held low and have no arcs. Mode ``shift`` has no
-  model, and the shift constraints serve for it.
+  model, and the shift constraint views serve for it.
 
 In the SoC's constraints, the control clock is defined at each instance's
 ``clk_ctrl_out`` pin, and the register bus is given the two core cycles of a control
@@ -405,35 +421,35 @@ constraints were tried in OpenSTA on a top of one instance, with the SS model wr
 from the clock tree database of flow run 07 and a fabric register on each side of the
 bus. Setup was timed over two core cycles in both directions, and hold at the same edge.
 
-The model check on the final database of flow run 09, the release run, gave
+The model check on the final products of flow run 09, with the derated models, gave
 the figures below, in ps, at the loads of the func constraints (5 fF on the stream
 links, 10 fF elsewhere). "Block" is the block's own timing without derates, and
-"derated" the same with the block's derates.
+"derated" the same with the block's derates, which the models are held to.
 
 ===============================  =======  =======  =======  =======  =======  =======
  figure                          SS       SS       SS       FF       FF       FF
                                  model    block    derated  model    block    derated
 ===============================  =======  =======  =======  =======  =======  =======
- setup ``s_axis_tok_tdata[0]``   -130.7   -130.7   -109.2   -118.2   -118.2   -105.1
- hold ``s_axis_tok_tdata[0]``    173.5    173.5    195.0    143.8    143.8    157.1
- setup ``s_axil_wdata[0]``       -44.5    -44.5    -21.7    -56.0    -56.0    -41.6
- hold ``s_axil_wdata[0]``        207.2    207.2    223.8    139.0    139.0    150.2
- ``m_axis_res_tvalid`` output    565.9    558.3    586.2    374.1    366.9    385.2
- ``s_axil_rvalid`` output        503.3    500.4    525.5    320.7    317.8    333.7
- ``clk_ctrl_out`` latency        248.7    247.7    260.1    160.9    159.9    167.9
+ setup ``s_axis_tok_tdata[0]``   -109.2   -130.7   -109.2   -105.1   -118.2   -105.1
+ hold ``s_axis_tok_tdata[0]``    195.0    173.5    195.0    157.1    143.8    157.1
+ setup ``m_axis_res_tready``     137.1    113.4    137.1    97.7     81.2     97.7
+ hold ``m_axis_res_tready``      190.0    172.4    190.0    126.1    114.4    126.1
+ setup ``s_axil_wdata[0]``       -21.7    -44.5    -21.7    -41.6    -56.0    -41.6
+ hold ``s_axil_wdata[0]``        223.8    207.2    223.8    150.2    139.0    150.2
+ ``m_axis_res_tvalid`` output    593.6    558.3    586.2    392.1    366.9    385.2
+ ``s_axil_rvalid`` output        528.3    500.4    525.5    336.5    317.8    333.7
+ ``clk_ctrl_out`` latency        261.0    247.7    260.1    168.8    159.9    167.9
 ===============================  =======  =======  =======  =======  =======  =======
 
-Setup and hold agree exactly. The writer's clock-to-output tables follow the output's
-driver alone; the generator adds the port wire's resistance from the SPEF times the
-outside load (on run 08's products, 13.1 ps at ``m_axis_res_tvalid`` at 5 fF, 2.6 ps
-per fF, the steepest of all outputs). This Elmore term ignores the wire's resistive
-shielding, so the models are late by up to 7.6 ps at the checked loads in run 09
-(5.6 ps in run 08) and grow pessimistic with load: on run 08's products at FF at
-``m_axis_res_tvalid`` the model was 18.5 ps late at 20 fF and 45.8 ps late at 50 fF
-(without the term, 34 and 85 ps early). Transition tables are not corrected. The
-block's derates raise the setup and hold figures at the inputs by up to 23 ps at SS and
-14 ps at FF in run 09, which the SoC must keep as margin, because the models carry no
-derate.
+Setup and hold agree exactly with the derated block. The writer's clock-to-output
+tables follow the output's driver alone; the generator adds the port wire's resistance
+from the SPEF times the outside load (on run 08's products, 13.1 ps at
+``m_axis_res_tvalid`` at 5 fF, 2.6 ps per fF, the steepest of all outputs). This Elmore
+term ignores the wire's resistive shielding, so the models are late by up to 7.4 ps at
+the checked loads on run 09's products and grow pessimistic with load: on run 08's
+products at FF at ``m_axis_res_tvalid`` the model was 18.5 ps late at 20 fF and
+45.8 ps late at 50 fF (without the term, 34 and 85 ps early). Transition tables are not
+corrected.
 
 11. Open items
 ==============
@@ -450,8 +466,10 @@ run 09). The items below are open.
   than the block alone; this was not tried, so the SoC should time the block flat at
   FF once.
 * ``clk_core`` skew at SS is 73.4 ps of the 80 ps allowed in run 09.
-* The timing models describe mode ``func`` only, without derates. Their clock-to-output
-  arcs carry the latest arrival also at FF, and their port wire term is an Elmore bound,
-  late by up to 7.6 ps at the checked loads and more at heavier ones (section 10).
+* The timing models describe mode ``func`` only. Their clock-to-output arcs carry the
+  latest derated arrival also at FF, and their port wire term is an Elmore bound, late
+  by up to 7.4 ps at the checked loads and more at heavier ones (section 10).
+* The constraint views hold for one layout and corner each. In mode ``shift`` their
+  check compares only the 9 ports that reach registers outside the clock gates.
 * The SRAM timing views are typical only, so SRAM paths and the macro power are
   estimates.
