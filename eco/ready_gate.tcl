@@ -162,54 +162,16 @@ set tokens_full_n   [register_inverted u_out.tokens_full_q_reg]
 set abort_pending_n [register_inverted u_out.abort_pending_q_reg]
 set head_valid_n    [register_inverted u_out.head_valid_q_reg]
 
-# rst_link is the reset register's output. Its reset buffers drive heavy
-# nets, so the lightest-loaded net of the tree (the nearest of equals) feeds
-# an inverter of its own beside the head gates.
+# rst_link is the reset register's output, and its buffers and inverters
+# also carry the result link's tvalid path, which an added load slows (37 ps
+# at SS in run 11). The register's inverted output gets a buffer of its own
+# beside the register instead.
 set head_center [center_of $head_gates]
-set reset_root  [register_inverted u_clkrst.rst_q_reg]
-set visit       [list $reset_root 0]
-set seen        [dict create [$reset_root getName] 1]
-set link_source {}
-while {[llength $visit] > 0} {
-  set visit [lassign $visit net inverted]
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  if {$loads > 0 && [llength [$net getBTerms]] == 0} {
-    set here [list $loads [distance [inst_center [[net_driver $net] getInst]] $head_center]]
-    if {$link_source eq "" || [lindex $here 0] < [lindex $link_best 0] ||
-        ([lindex $here 0] == [lindex $link_best 0] && [lindex $here 1] < [lindex $link_best 1])} {
-      set link_source [list $net $inverted]
-      set link_best   $here
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set cell [[[$iterm getInst] getMaster] getName]
-    if {[string match {BUF*} $cell] || [string match {HB*} $cell]} {
-      set flip 0
-    } elseif {[string match {INV*} $cell]} {
-      set flip 1
-    } else {
-      continue
-    }
-    set output [pin_net [$iterm getInst] Y]
-    if {![dict exists $seen [$output getName]]} {
-      dict set seen [$output getName] 1
-      lappend visit $output [expr {$inverted ^ $flip}]
-    }
-  }
-}
-lassign $link_source link_net link_inverted
+set reset_register [inst_named u_clkrst.rst_q_reg]
 set link_n [add_net u_out.eco_link_reset_n]
-if {$link_inverted} {
-  set cell [add_cell INVx2_ASAP7_75t_L u_out.eco_link_reset_inv $head_center]
-} else {
-  set cell [add_cell BUFx2_ASAP7_75t_L u_out.eco_link_reset_buf $head_center]
-}
-connect $cell A $link_net
+set cell [add_cell BUFx2_ASAP7_75t_L u_out.eco_link_reset_buf [inst_center $reset_register]]
+connect $cell A [register_inverted u_clkrst.rst_q_reg]
 connect $cell Y $link_n
-puts "eco: rst_link taken from [$link_net getName] ([lindex $link_best 0] loads, [expr {[lindex $link_best 1] / 1000.0}] um from the head gates)"
 
 # Old enable nets, whose drivers may become dead
 set head_enables  {}
@@ -303,30 +265,24 @@ foreach entry $head_registers {
 }
 
 # The old enable drives a buffer and an inverter at the middle of each head
-# gate's registers, directly where they lie near its driver and through a
-# trunk buffer otherwise. The head registers are clocked about 40 ps before
-# the mean arrival, which leaves some 190 ps after the old enable's last
-# buffer at SS, so the select tree and the keep gates are SLVT.
+# gate's registers, directly where they lie near its driver and otherwise
+# through a trunk buffer beside the driver, which drives the long wire (the
+# driver itself took 114 ps over it at SS in run 11). The head registers are
+# clocked about 55 ps before the mean arrival, which leaves under 200 ps after
+# the old enable's driver at SS, so the select tree and the keep gates are
+# SLVT.
 set source      [lindex $head_enables 0]
 set source_at   [inst_center [[net_driver $source] getInst]]
 set trunk_reach 40000
-set far_points  {}
+set far_groups 0
 foreach {gate_name registers} $groups {
-  set point [center_of $registers]
-  if {[distance $point $source_at] > $trunk_reach} {
-    lappend far_points $point
+  if {[distance [center_of $registers] $source_at] > $trunk_reach} {
+    incr far_groups
   }
 }
-if {[llength $far_points] > 0} {
-  set x 0
-  set y 0
-  foreach point $far_points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
-  }
+if {$far_groups > 0} {
   set trunk [add_net u_out.eco_head_load_trunk]
-  set cell  [add_cell BUFx16f_ASAP7_75t_SL u_out.eco_head_load_trunk_buf \
-               [list [expr {$x / [llength $far_points]}] [expr {$y / [llength $far_points]}]]]
+  set cell  [add_cell BUFx16f_ASAP7_75t_SL u_out.eco_head_load_trunk_buf $source_at]
   connect $cell A $source
   connect $cell Y $trunk
 }
