@@ -17,46 +17,55 @@ clock cells black. Filler and decoupling cells are left out.*
 
 ## Status
 
-**Release 1.0** is commit 5cc04b2, signed off in flow run 09. From a fresh clone of that
-commit with an empty build folder, `make signoff` took the frozen RTL to a routed GDS
-and passed every own check and both checks of the hand-off views; its sign-off step
-stopped at once, because `--record` and `--release` cannot go together, and
-`signoff run --release` then ran alone on the same final database with an empty
-pending list. Its verdict is **SIGNOFF PASS**: 29 checks pass, among them the record
-(every main figure within 2% of run 08's), and five have nothing to judge (frozen,
-antenna, rebuilt, levels, faults). The RTL is frozen as of commit 7407b61, with the
-final outline in the specification, section 8. Commits after the release change the
-flow's synthesis, the checks and the documents only (see "Building and testing").
+**Release 1.0** is commit 5cc04b2, signed off in flow run 09: from a fresh clone with
+an empty build folder, `make signoff` took the frozen RTL to a routed GDS, every own
+check and both view checks passed, and `signoff run --release` ended **SIGNOFF PASS**
+with an empty pending list (29 checks; `runs/09_release.rst`). The RTL is frozen as of
+commit 7407b61, with the final outline in the specification, section 8. `make` still
+rebuilds release 1.0's database: the flow scripts, constraints and RTL are unchanged
+since, except synthesis, which now repeats exactly.
+
+**Release 1.1** is the result ready ECO (`eco/`), and it is not signed off. In release
+1.0 the input `m_axis_res_tready` reached the enables of the output skid buffer's clock
+gates, the worst setup path at SS in runs 08 and 09. The ECO takes it out of every gate
+enable by a patch to a copy of the RTL and a scripted change of the final database
+(specification, section 6). Flow run 10 rebuilt the start database from a fresh clone
+(commit da3cf82, `runs/10_start.rst`): SIGNOFF PASS, 28 checks, with figures equal to
+the last digit to those of a clean-checkout run on another machine of this kind, so
+the flow repeats from RTL to GDS. `runs/signoff.csv` holds run 10's record. Run 11, the
+first ECO on it, broke the result link's tvalid output path and left one clock net
+open, and its router rewired 263 nets beyond those the change touched
+(`runs/11_eco.rst`). Run 12 repeats the ECO with the first fault mended; its results and
+the ECO configuration's sign-off are in `runs/12_eco.rst` where they exist.
 
 The table below gives the targets of the statement of work against what has been
-measured. "Release sign-off" is that `signoff run --release` of flow run 09; the run
-record is `runs/09_release.rst`, and `runs/signoff.csv` holds the record of run 08 that
-it was held to.
+measured in flow run 10 (commit da3cf82), the start database of the ECO. "Sign-off" is
+`signoff run` on run 10's final database.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | 9,600 cycles per window at 4 columns (6,400 at 6) | 8,256 cycles (5,504 scaled to 6 columns) | bench `+test=workload`, release sign-off |
-| results | bit-exact with the reference model | 12 of 12 bench items pass on the RTL; the bench passes on the final netlist | release sign-off (bench, gatesim) |
-| coverage | 90% of lines and branches | 100% of lines and branches | release sign-off (coverage) |
-| mutants | 85% of 30, 70% of 20 in control | bars met: 27 of 30 caught (90%), 18 of 20 in control (90%) | release sign-off (mutants) |
-| setup at SS | met | +10.0 ps at SS, from `m_axis_res_tready` to a clock-gate enable in `u_out`; every mode and corner met | release sign-off (slack) |
-| hold at every corner | met | +3.1 ps at FF, on a scan path in a softmax lane; every mode and corner met | release sign-off (slack) |
-| insertion delay | 350 ps `clk_core`, 420 ps `clk_ctrl` | 340.8 ps `clk_core`, 296.2 ps `clk_ctrl` at SS (227.0 and 197.3 at FF) | `make own-checks-final`, flow run 09 |
-| skew | 80 ps over every sink | 73.4 ps at SS, 48.9 ps at FF | `make own-checks-final`, flow run 09 |
-| slew | 0.32 ns | no pin over at any corner | release sign-off (electrical) |
-| SLVT share | at most 25% of cells | 3.10% of 117,815 standard cells | `make own-checks-final`, flow run 09 |
-| clock gating | at least 90% of flops gated | 98.33% of 16,061 flops | `make own-checks-final`, flow run 09 |
-| scan | every flop on a chain, about 16 chains | 16 chains of 1,003 or 1,004 flops; all 16 shift clean for 1,068 cycles at 100 MHz on the final netlist | `make own-checks-final`, flow run 09 |
-| known outputs after reset | no control output unknown | none unknown over 400 cycles | `make own-checks-final`, flow run 09 |
-| bit-slice placement | every scripted register in its slice | 6,384 of 6,384 in 472 slices; slice timing met at SS (+15.6 ps) and FF (+3.1 ps hold) | `make own-checks-final` and `make slice-acceptance`, flow run 09 |
-| outline | die at most 52,667 um2 | 281.07 x 187.38 um (52,667 um2), core 274.59 x 183.06 um | release sign-off (goals) |
-| cell area | -- | 16,319 um2 of standard cells (117,815 placed cells) and 12,497 um2 of macros, 57.6% of the core | release sign-off |
-| routing | M1 to M7 signals, M8 and M9 power | no router violation, open or short; 822 mm of wire on M2 to M7, 1.10 million vias | release sign-off (routing) |
-| power | -- | 93.7 mW at 1.0625 GHz on the workload, 58.0 mW of it in the macros (by estimate) | release sign-off (power) |
-| static IR drop | 3% per rail | 1.80% on VDD, 2.35% on VSS | release sign-off (ir) |
-| DRC | clean | passes (258 rules of the kit's deck); `make grid-drc` 0 markers on the grid alone | release sign-off (drc) |
-| LVS, antennas | clean | LVS passes (metal traced to every pin); the kit has no antenna rules | release sign-off (lvs, antenna) |
-| hand-off views | LEF read back; models agree with the block | LEF read back; both models agree with the block within 8 ps (setup and hold exactly; at `m_axis_res_tvalid` the SS model is 7.6 ps late) | `make views`, flow run 09 |
+| throughput | 9,600 cycles per window at 4 columns (6,400 at 6) | 8,256 cycles (5,504 scaled to 6 columns) | bench `+test=workload`, sign-off |
+| results | bit-exact with the reference model | 12 of 12 bench items pass on the RTL; the bench passes on the final netlist | sign-off (bench, gatesim) |
+| coverage | 90% of lines and branches | 100% of lines and branches | sign-off (coverage) |
+| mutants | 85% of 30, 70% of 20 in control | bars met: 27 of 30 caught (90%), 18 of 20 in control (90%) | sign-off (mutants) |
+| setup at SS | met | +11.6 ps at SS, `u_out.g_pair[1].nibble_q[33]` to `product_q[39]`; every mode and corner met; `m_axis_res_tready` to a clock-gate enable +27.7 ps | sign-off (slack), `make gate-enables` |
+| hold at every corner | met | +3.5 ps at FF, on a scan path in a softmax lane; every mode and corner met | sign-off (slack) |
+| insertion delay | 350 ps `clk_core`, 420 ps `clk_ctrl` | 336.5 ps `clk_core`, 297.3 ps `clk_ctrl` at SS (226.3 and 198.9 at FF) | `make own-checks-final` |
+| skew | 80 ps over every sink | 44.9 ps at SS, 30.9 ps at FF | `make own-checks-final` |
+| slew | 0.32 ns | no pin over at any corner | sign-off (electrical) |
+| SLVT share | at most 25% of cells | 3.08% of 117,892 standard cells | `make own-checks-final` |
+| clock gating | at least 90% of flops gated | 98.33% of 16,061 flops | `make own-checks-final` |
+| scan | every flop on a chain, about 16 chains | 16 chains of 1,003 or 1,004 flops; all 16 shift clean for 1,068 cycles at 100 MHz on the final netlist | `make own-checks-final` |
+| known outputs after reset | no control output unknown | none unknown over 400 cycles | `make own-checks-final` |
+| bit-slice placement | every scripted register in its slice | 6,384 of 6,384 in 472 slices; slice timing met at SS (+12.5 ps) and FF (+3.5 ps hold) | `make own-checks-final` |
+| outline | die at most 52,667 um2 | 281.07 x 187.38 um (52,667 um2), core 274.59 x 183.06 um | sign-off (goals) |
+| cell area | -- | 16,333 um2 of standard cells (117,892 placed cells) and 12,497 um2 of macros, 57.6% of the core | sign-off |
+| routing | M1 to M7 signals, M8 and M9 power | no router violation, open or short; 822 mm of wire on M2 to M7, 1.10 million vias | sign-off (routing) |
+| power | -- | 94.0 mW at 1.0625 GHz on the workload, 58.0 mW of it in the macros (by estimate) | sign-off (power) |
+| static IR drop | 3% per rail | 1.89% on VDD, 2.32% on VSS | sign-off (ir) |
+| DRC | clean | passes (258 rules of the kit's deck); `make grid-drc` 0 markers on the grid alone | sign-off (drc) |
+| LVS, antennas | clean | LVS passes (metal traced to every pin); the kit has no antenna rules | sign-off (lvs, antenna) |
+| hand-off views | LEF read back; models and constraints agree with the block | on run 09's products with this commit's view scripts: LEF read back; derated models agree with the derated block (setup and hold exactly, outputs up to 7.4 ps late); constraint views agree in a plain OpenSTA session within 0.0005 ps at every port | `make views` |
 
 What is closed:
 
@@ -79,37 +88,44 @@ What is closed:
 * the hand-off views with their checks, and the integration notes;
 * release 1.0 (commit 5cc04b2, flow run 09, `signoff run --release` passing with
   nothing pending);
-* repeatable synthesis, checked by `make synth-repeat` in CI (after the release);
+* repeatable synthesis, checked by `make synth-repeat` in CI, and a flow that repeats
+  from RTL to GDS (run 10);
+* the hand-off constraint views with the port budgets as numbers, read by a plain
+  OpenSTA session with the block's own slack at every port, and timing models with the
+  block's derates (checked on run 09's products);
+* the own check that lists every path from an input port to a clock-gate enable, and
+  fails on release 1.0's database and on run 10's;
+* the ECO's RTL patch, with the bench, coverage and mutants passing on it, and its
+  equivalence with the ECO's final netlist;
 * CI within its aim of 20 minutes (12.8 minutes measured at commit ebe98fa).
 
 What is open:
 
-* Setup at SS passes by 10.0 ps in run 09 and passed by 0.1 ps in run 08, on the same
-  kind of path: the input `m_axis_res_tready` through logic to the enable of a clock
-  gate in `u_out`. The margin is the placement's draw. An input that reaches a
-  clock-gate enable through logic is a structure question (where the port is
-  registered, or the enable's cone); the RTL is frozen, so it is listed and not
-  changed.
-* Thin margins in run 09: hold at FF passes by 3.1 ps, `clk_core` skew at SS is 73.4 ps
-  of 80, insertion 340.8 ps of 350, and the SS model is 7.6 ps late at
-  `m_axis_res_tvalid` against its check's 8 ps tolerance.
-* The release run's synthesis did not repeat run 08's (another netlist of the same
-  cells), so runs 08 and 09 differ from placement on. Synthesis repeats since commit
-  32db337, after the release; the flow at that commit has run only through global
-  placement.
-* The timing models carry no derates (up to 23 ps at the inputs at SS in run 09),
-  and their port wire term is an Elmore bound that grows pessimistic with the outside
-  load (integration notes, section 10).
-* The ECO stage's detailed routing is not incremental: with only the touched nets'
-  wires removed, the router reached 1.1 million markers early in its first iteration
-  (run 07), so every signal net is routed again within its guides (placement and global
-  routing stay incremental). It took 82 minutes in run 09.
-* Slew after routing: the ECO repairs it (32 pins over the limit in run 09, up to
-  341 ps, in the softmax lanes; BUFx10 placement buffers with up to 106 loads in `u_out`
-  in runs 06 to 08). A fanout bound at placement would keep the latter from forming.
-* `make signoff SIGNOFF_FLAGS="--record --release"` stops its sign-off step, since the
-  two flags cannot go together; the release run is `signoff run --release` on its own.
+* Release 1.1. The ECO of run 11 broke the tvalid output path (-37.3 ps at SS in the
+  ECO stage's timing) and left
+  a clock net open; run 12 repeats it with the output path mended. No ECO result has
+  passed the ECO configuration's sign-off, and `signoff run --release` on it from a
+  clean checkout has not been run.
+* The ECO's detailed routing keeps the other nets' wires, but the router still rewires
+  neighbours while it repairs the touched nets (263 beyond the 941 touched in run 11,
+  clock nets among them), and on one clock net it left a segment of zero length. The
+  next step is to hold the untouched nets as special nets during the ECO's routing
+  (`runs/11_eco.rst`, section 4).
+* In release 1.0, setup at SS on `m_axis_res_tready` to a clock-gate enable is the
+  placement's draw (+10.0 ps in run 09, +27.7 ps in run 10); release 1.1 removes it.
+* Thin margins: hold at FF passes by 3.5 ps in run 10, and insertion is 336.5 ps of
+  350.
+* The ECO stage's own timing reads hold with both corners loaded, with the control
+  clock's known pessimism (-26.9 ps against sign-off's +3.5 ps on run 10's database);
+  only sign-off's figures are used in the targets table.
+* The timing models' port wire term is an Elmore bound that grows pessimistic with
+  the outside load; the constraint views hold for one layout and corner each, and
+  their check compares only 9 ports in mode `shift` (integration notes, section 10).
+* Slew after routing: the closure ECO repairs it; a fanout bound at placement would
+  keep the high-fanout placement buffers of `u_out` from forming.
 * Duplicated session set-up between the flow's stage scripts.
+* The lock check has nothing to compare in a scratch clone that has no locked files
+  beside it (run 10).
 
 The planned size of about 50,000 cells is not met by this architecture in ASAP7: the
 block holds about 120,000 placed cells at the smallest accepted column count
@@ -152,11 +168,15 @@ Other targets:
 | `make test` | model tests and the function checks only |
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the model |
 | `make synth`, `floorplan`, `slices`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages, each redone only when the content of its inputs changes; `final` writes `6_final.odb`, its netlist, SPEF and GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run` in every mode and corner beside the own checks on the final products and the hand-off views, each with its log in `build/` (`SIGNOFF_FLAGS=--record` keeps the figures in `runs/signoff.csv`) |
+| `make signoff` | the whole flow to GDS and the result ready ECO on its final database, then `signoff run` on both configurations (`signoff/minivet_swa.toml`, `signoff/minivet_swa_eco.toml`) beside the own checks on the ECO's products and the ECO's hand-off views, each with its log in `build/` (`SIGNOFF_FLAGS=--record` keeps the figures in `runs/signoff.csv`) |
 | `make views` | the hand-off views of the final database (listed below) with their own check |
 | `make synth-repeat` | synthesis a second time into a folder of its own, compared byte for byte with the first |
 | `make grid-drc` | the supply grid of the floorplan stage against the kit's DRC deck |
-| `make record` | the same sign-off run with `--record`, which rewrites `runs/signoff.csv` |
+| `make record`, `make record-eco` | a sign-off run with `--record` of either configuration, which rewrites its rows of `runs/signoff.csv` |
+| `make release` | `signoff run --release` on the ECO configuration |
+| `make eco-rtl`, `eco-synth`, `eco-route`, `eco-final` | the patched copy of the RTL and its synthesis, the ECO stage on `6_final.odb` and the ECO's final products in `build/minivet_swa/eco` |
+| `make eco-checks`, `eco-views`, `function-eco` | the own checks and the views of the ECO's products, and the bench, coverage and mutants on the patched RTL |
+| `make gate-enables` | every path from an input port to a clock-gate enable at SS, TT and FF; fails on one from `m_axis_res_tready` |
 | `make own-checks-final` | utilization, SLVT share, insertion and skew, clock-gate coverage, slices and their timing, scan shift and four-state simulation on the final products |
 | `make checks CHECK_STAGE=3_place` | floorplan, scan and slice checks on a database |
 | `make clock-check CLOCK_STAGE=4_cts` | insertion and skew over every sink at SS and FF |
@@ -171,30 +191,34 @@ same netlist byte for byte. From one netlist, two runs at three threads gave ide
 databases through global placement, in two clones. The flow after synthesis at this
 commit has run only through global placement.
 
-From a clean checkout, the flow to GDS took 3 hours 48 minutes on eight cores in flow
-run 09: 1 minute of synthesis, 15 of placement, 10 for the clock tree, 40 for global
-routing and its repair, 75 of detailed routing, 82 for the ECO stage (which routes
-every signal net again) and 5 for the final stage and GDS. The sign-off command then
-took an hour on seven cores, with the own checks and the views beside it.
+From a clean checkout, the flow to GDS took 3 hours 39 minutes on eight cores in flow
+run 10: 2 minutes of synthesis, 17 of placement, 9 for the clock tree, 40 for global
+routing and its repair, 74 of detailed routing, 73 for the closure ECO (which routes
+every signal net again) and 4 for the final stage and GDS. The sign-off command then
+took an hour on seven cores, with the own checks and the views beside it. The result
+ready ECO stage took 57 minutes on eight threads in run 11, 34 of them in detailed
+routing.
 
 ## Hand-off views
 
-`make views` builds the views below from the final database into `build/minivet_swa/views/`
-and checks the timing models against the block's own timing at each corner
-(`make views-check`); `make signoff` runs it. The models are written one corner a
-session, from constraints without driving cells, and their output tables get the port
-wire's resistance times the outside load from the SPEF, which the writer leaves out
-(integration notes, section 10).
+`make views` builds the views below from the final database into `build/minivet_swa/views/`,
+and `make eco-views` those of the ECO into `build/minivet_swa/eco/views/`. Each checks the
+timing models against the block's derated timing at each corner and reads each
+constraint view in a plain OpenSTA session, which must give the block's own slack at
+every port (`make views-check`). The models are written one corner a session, from
+constraints without driving cells; the generator adds the block's derates, which the
+writer leaves out, and the port wire's resistance times the outside load (integration
+notes, section 10).
 
 | view | file | corner | mode | built by |
 |---|---|---|---|---|
 | layout | `minivet_swa.gds` | -- | -- | `make final`, copied by `make views` |
 | LEF abstract | `minivet_swa.lef` | -- | -- | `make views` (`write_abstract_lef`, read back with the kit's technology LEF) |
-| timing | `minivet_swa_ss.lib` | SS 0.63 V 100 C | func | `make views` (`write_timing_model`, checked by `make views-check`) |
+| timing | `minivet_swa_ss.lib` | SS 0.63 V 100 C | func | `make views` (`write_timing_model` with derates, checked by `make views-check`) |
 | timing | `minivet_swa_ff.lib` | FF 0.77 V 0 C | func | `make views` (as above) |
 | netlist | `minivet_swa.v`, `minivet_swa.pwr.v` | -- | -- | `make final` (`write_verilog`, `-include_pwr_gnd`), copied |
 | parasitics | `minivet_swa.spef` | SS and FF (one rule set) | -- | `make final` (`extract_parasitics`), copied |
-| constraints | `minivet_swa.func.sdc`, `minivet_swa.shift.sdc` | SS, FF | func, shift | copies of `constraints/` |
+| constraints | `minivet_swa_ss.func.sdc`, `minivet_swa_ff.func.sdc`, `minivet_swa_ss.shift.sdc`, `minivet_swa_ff.shift.sdc` | SS, FF | func, shift | `make views` (`flow/lib/handoff_sdc.tcl`, port budgets as numbers for the layout) |
 
 ## Repository
 
@@ -209,5 +233,6 @@ wire's resistance times the outside load from the SPEF, which the writer leaves 
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and the block's setup, floorplan and slice files |
 | `scripts/` | own checks of what sign-off does not measure |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of the block and of its ECO, their shared part, locked limits and the pending list |
+| `eco/` | the result ready ECO: RTL patch, ECO stage script and its make rules |
 | `runs/` | table of flow runs and a record of each run that decided something |
