@@ -266,23 +266,31 @@ foreach entry $head_registers {
 
 # The old enable drives a buffer and an inverter at the middle of each head
 # gate's registers, directly where they lie near its driver and otherwise
-# through a trunk buffer beside the driver, which drives the long wire (the
-# driver itself took 114 ps over it at SS in run 11). The head registers are
-# clocked about 55 ps before the mean arrival, which leaves under 200 ps after
-# the old enable's driver at SS, so the select tree and the keep gates are
-# SLVT.
+# through a trunk buffer at the middle of the far groups. The head registers
+# are clocked about 55 ps before the mean arrival, which leaves under 200 ps
+# after the old enable's driver at SS, so the select tree and the keep gates
+# are SLVT. A trunk beside the driver (run 12) left the far groups' inputs at
+# 510 ps of slew and the head registers 115 ps short at SS.
 set source      [lindex $head_enables 0]
 set source_at   [inst_center [[net_driver $source] getInst]]
 set trunk_reach 40000
-set far_groups 0
+set far_points  {}
 foreach {gate_name registers} $groups {
-  if {[distance [center_of $registers] $source_at] > $trunk_reach} {
-    incr far_groups
+  set point [center_of $registers]
+  if {[distance $point $source_at] > $trunk_reach} {
+    lappend far_points $point
   }
 }
-if {$far_groups > 0} {
+if {[llength $far_points] > 0} {
+  set x 0
+  set y 0
+  foreach point $far_points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
   set trunk [add_net u_out.eco_head_load_trunk]
-  set cell  [add_cell BUFx16f_ASAP7_75t_SL u_out.eco_head_load_trunk_buf $source_at]
+  set cell  [add_cell BUFx16f_ASAP7_75t_SL u_out.eco_head_load_trunk_buf \
+               [list [expr {$x / [llength $far_points]}] [expr {$y / [llength $far_points]}]]]
   connect $cell A $source
   connect $cell Y $trunk
 }
