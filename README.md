@@ -35,8 +35,10 @@ the last digit to those of a clean-checkout run on another machine of this kind,
 the flow repeats from RTL to GDS. `runs/signoff.csv` holds run 10's record. Run 11, the
 first ECO on it, broke the result link's tvalid output path and left one clock net
 open, and its router rewired 263 nets beyond those the change touched
-(`runs/11_eco.rst`). Run 12 repeats the ECO with the first fault mended; its results and
-the ECO configuration's sign-off are in `runs/12_eco.rst` where they exist.
+(`runs/11_eco.rst`). Run 12 mended the tvalid path but moved the select tree's trunk
+beside its driver, which left the head registers 115 ps short at SS, and the same clock
+net open again (`runs/12_eco.rst`). The ECO script at this commit combines run 12's
+reset buffer with run 11's trunk place; it has not been run.
 
 The table below gives the targets of the statement of work against what has been
 measured in flow run 10 (commit da3cf82), the start database of the ECO. "Sign-off" is
@@ -101,16 +103,16 @@ What is closed:
 
 What is open:
 
-* Release 1.1. The ECO of run 11 broke the tvalid output path (-37.3 ps at SS in the
-  ECO stage's timing) and left
-  a clock net open; run 12 repeats it with the output path mended. No ECO result has
-  passed the ECO configuration's sign-off, and `signoff run --release` on it from a
-  clean checkout has not been run.
+* Release 1.1. Run 11's ECO broke the tvalid output path (-37.3 ps at SS in the ECO
+  stage's timing), and run 12's left the head registers 115 ps short; both left the
+  clock net `clknet_0_u_stage.g_q_row[3].clk_row_301` open. No ECO result has passed
+  the ECO configuration's sign-off, and `signoff run --release` on it from a clean
+  checkout has not been run.
 * The ECO's detailed routing keeps the other nets' wires, but the router still rewires
   neighbours while it repairs the touched nets (263 beyond the 941 touched in run 11,
-  clock nets among them), and on one clock net it left a segment of zero length. The
-  next step is to hold the untouched nets as special nets during the ECO's routing
-  (`runs/11_eco.rst`, section 4).
+  407 with new shapes in run 12, clock nets among them), and on one clock net it
+  leaves a segment of zero length in both runs. The next step is to hold the untouched
+  nets as special nets during the ECO's routing (`runs/11_eco.rst`, section 4).
 * In release 1.0, setup at SS on `m_axis_res_tready` to a clock-gate enable is the
   placement's draw (+10.0 ps in run 09, +27.7 ps in run 10); release 1.1 removes it.
 * Thin margins: hold at FF passes by 3.5 ps in run 10, and insertion is 336.5 ps of
