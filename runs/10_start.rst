@@ -104,7 +104,20 @@ mutants                    90% and 90% in control
 =========================  ============================================================
 
 ``runs/signoff.csv`` holds this run's record, written by a second sign-off run with
-``--record`` on the same final database.
+``--record`` on the same final database, in the same clone, on six cores beside the
+ECO of run 12. That second run ended **SIGNOFF FAIL** on one check, ``rtl``, which the
+first run had passed on the same database and RTL with the same command::
+
+    FAIL  rtl          4 of 6 items passed, 3163 s
+            fail registers: 2544 of 16109 registers' next states differ from the RTL: u_array.g_row[1].g_col[0].u_pe.accum_q[0], ...
+            fail macros: 16 of 1911 macro inputs differ from the RTL: u_tok_q1.u_ram/addr_in[0], ...
+            note: 57 registers of the RTL have no partner: u_window.owned_q[0][1], ...
+
+Every other check passed, and the record's figures are those of the first run. The
+check paired the registers differently in the two runs (57 RTL registers without a
+partner in the second), and the equivalence check of both runs, which compares the
+same final netlist with the synthesised one, passed. Why the pairing changed was not
+found; the failure is listed as open and no pending row was written for it.
 
 6. Ready input
 ==============

@@ -115,6 +115,9 @@ What is open:
   nets as special nets during the ECO's routing (`runs/11_eco.rst`, section 4).
 * In release 1.0, setup at SS on `m_axis_res_tready` to a clock-gate enable is the
   placement's draw (+10.0 ps in run 09, +27.7 ps in run 10); release 1.1 removes it.
+* The sign-off command's `rtl` check passed in run 10's sign-off and failed in the
+  record run on the same database and RTL, with the registers paired differently
+  (`runs/10_start.rst`, section 5). The cause was not found.
 * Thin margins: hold at FF passes by 3.5 ps in run 10, and insertion is 336.5 ps of
   350.
 * The ECO stage's own timing reads hold with both corners loaded, with the control
