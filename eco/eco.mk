@@ -37,7 +37,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) FORCE
 # ============================================================================
 # ECO on the final database
 # ============================================================================
-ECO_ROUTE_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/ready_gate.tcl flow/lib/routing.tcl \
+ECO_ROUTE_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/ready_gate.tcl eco/hold.tcl \
                     $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
 
 eco-route: $(ECO_BUILD)/7_eco.odb
@@ -74,11 +74,13 @@ ECO_CHECKS = FINAL_DB=$(ECO_BUILD)/7_final.odb FINAL_SPEF=$(ECO_BUILD)/7_final.s
              COVERAGE_NET=$(ECO_BUILD)/1_synth.v FINAL_CHECKS_DIR=$(CHECKS_DIR)/eco \
              FOUR_STATE_ARGS="--replace rtl/swa_out.sv=$(ECO_BUILD)/rtl/swa_out.sv"
 
-# Only the nets that the ECO stage listed may have new wiring.
+# Only the nets that the ECO stage listed may have new wiring: those it
+# touched, and held nets that it let the router move.
 eco-routes:
 	@mkdir -p $(CHECKS_DIR)/eco
 	$(PYTHON) scripts/compare_routes.py $(BUILD)/6_final.def $(ECO_BUILD)/7_final.def \
-	  --touched $(ECO_BUILD)/reports/7_eco.touched.txt --report $(CHECKS_DIR)/eco/routes.rpt
+	  --touched $(ECO_BUILD)/reports/7_eco.touched.txt --released $(ECO_BUILD)/reports/7_eco.released.txt \
+	  --report $(CHECKS_DIR)/eco/routes.rpt
 
 # Every check runs, and the target fails after the last if any one failed.
 eco-checks:

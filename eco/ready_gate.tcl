@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/lib/views.tcl
 source $::env(BACKEND_SETUP)
-source $::env(FLOW_DIR)/lib/routing.tcl
+source eco/hold.tcl
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
@@ -496,8 +496,41 @@ filler_placement -prefix ECO_FILL_ $filler_cells
 check_placement -verbose
 global_connect
 
-set route_args [list -output_drc $report_dir/7_eco_drc.rpt -verbose 1]
-route_with_antennas $route_args $report_dir/7_eco.antenna.rpt
+# Every other routed net is held as fixed metal while the router runs, so
+# that it routes the touched nets around them and rewires none of them.
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set untouched {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched_names [$net getName]]} {
+    lappend untouched $net
+  }
+}
+# A held net that the router's markers name after a round is let go, so that
+# the router may move its wires; those nets are listed apart.
+pin_access
+set held [hold_wires $untouched]
+set freed [route_held held $report_dir]
+release_wires $held
+
+# Antenna repair as in the frozen flow, with every net free, should the new
+# wires need it.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $report_dir/7_eco_drc_antenna.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $report_dir/7_eco.antenna.rpt
+global_connect
+set freed_file [open $report_dir/7_eco.released.txt w]
+foreach name $freed {
+  puts $freed_file $name
+}
+close $freed_file
+puts "eco: [llength $freed] untouched nets let go for the router"
 write_db $::env(STAGE_OUTPUT)
 
 # ============================================================================

@@ -42,6 +42,7 @@ def main():
     parser.add_argument("start")
     parser.add_argument("final")
     parser.add_argument("--touched", required=True, help="nets that the ECO routed again, one a line")
+    parser.add_argument("--released", help="untouched nets that the ECO let the router move, one a line")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -55,7 +56,11 @@ def main():
     removed = sorted(set(start) - set(final))
     added = sorted(set(final) - set(start))
     changed = sorted(name for name in set(start) & set(final) if start[name] != final[name])
-    outside = [name for name in changed if name not in touched]
+    released = set()
+    if args.released:
+        released = {line.strip().replace("\\", "") for line in open(args.released) if line.strip()}
+    moved = [name for name in changed if name in released and name not in touched]
+    outside = [name for name in changed if name not in touched and name not in released]
     tapers = [name for name in outside if start[name].replace(" TAPER", "") == final[name].replace(" TAPER", "")]
 
     with open(args.report, "w") as report:
@@ -64,16 +69,20 @@ def main():
         report.write(f"nets removed               {len(removed):8d}\n")
         report.write(f"nets added                 {len(added):8d}\n")
         report.write(f"nets with changed wiring   {len(changed):8d}\n")
+        report.write(f"of those, let go by the ECO {len(moved):7d}   (held nets in the router's way)\n")
         report.write(f"of those, not touched      {len(outside):8d}\n")
         report.write(f"  with the same shapes     {len(tapers):8d}   (TAPER keywords only)\n")
         for name in outside:
             kind = "taper" if name in tapers else "wiring"
             report.write(f"untouched net {kind:6s}       {name}\n")
+        for name in moved:
+            report.write(f"let-go net rewired          {name}\n")
     print(open(args.report).read(), end="")
     if outside:
         print(f"FAIL {len(outside)} nets outside the ECO's list were routed again")
         return 1
-    print(f"PASS every rewired net is one of the {len(touched)} nets that the ECO routed again")
+    print(f"PASS every rewired net is one of the {len(touched)} nets that the ECO routed again"
+          f" or of the {len(released)} that it let the router move")
     return 0
 
 

@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------------
+# hold.tcl : untouched wires held as fixed shapes while an ECO routes
+# ----------------------------------------------------------------------------
+# The detailed router keeps the wires that it finds, but where it repairs a
+# marker it rips up and routes again every net in the way, the clock nets
+# too (263 and 444 untouched nets in the first two ECO runs, and an open on a
+# clock net in both). Here each held net becomes a special net for the
+# router's run: its wire is detached from the net and kept aside, and a copy
+# of its shapes as special wires stands in for it as fixed metal. Its cell
+# pins are marked special as well, as a DEF reader marks the pins of a
+# special net. The router
+# then sees only the nets to be routed. Release puts the kept wire back and
+# drops the copies, so the held nets' wiring is the start's, bit for bit.
+# Their global routing guides are kept aside too, since the router reads the
+# guides of special nets and stops on them (DRT-0218).
+
+# Held nets: a dictionary from net name to {net wire guides}
+proc hold_wires {nets} {
+  set held [dict create]
+  set boxes 0
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getSWires]] > 0} {
+      error "hold: [$net getName] already has special wires"
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia]} {
+          set point [odb::dbWirePathShape_point_get $shape]
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          set sbox [odb::dbSBox_create $swire $via [$point x] [$point y] NONE]
+        } else {
+          set sbox [odb::dbSBox_create $swire [$box getTechLayer] \
+                      [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE]
+        }
+        if {$sbox eq "NULL"} {
+          error "hold: cannot copy a shape of [$net getName]"
+        }
+        incr boxes
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                        [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      if {[$iterm isSpecial]} {
+        error "hold: [[$iterm getInst] getName] of [$net getName] is special already"
+      }
+      $iterm setSpecial
+    }
+    dict set held [$net getName] [list $net $wire $guides]
+  }
+  puts "hold: [dict size $held] nets held as fixed shapes ($boxes shapes)"
+  return $held
+}
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+
+# A held net given back to the router: its own wire and guides again, so that
+# the router may move its wires where they stand in the way of the touched
+# nets. Returns the names let go.
+proc let_go {held_var names} {
+  upvar 1 $held_var held
+  set freed {}
+  foreach name $names {
+    if {![dict exists $held $name]} {
+      continue
+    }
+    lassign [dict get $held $name] net wire guides
+    $net destroySWires
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    $wire attach $net
+    restore_guides $net $guides
+    dict unset held $name
+    lappend freed $name
+  }
+  return $freed
+}
+
+proc release_wires {held} {
+  dict for {name record} $held {
+    lassign $record net wire guides
+    if {[$net getWire] ne "NULL"} {
+      error "hold: the router wired held net [$net getName]"
+    }
+    $net destroySWires
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    $wire attach $net
+    restore_guides $net $guides
+  }
+  puts "hold: [dict size $held] held nets have their own wires again"
+}
+
+# The markers of the router's last run, from its report (removed before each
+# run, so that a run that writes none fails here): their count and the nets
+# they name.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    error "hold: the detailed router wrote no marker report $report"
+  }
+  set count 0
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [lsort -unique $nets]]
+}
+
+# Detailed routing with the untouched nets held. The router's pin access
+# runs first, with every net as it is: run with held nets, it finds no
+# preferred access point for the held nets' pins on the cells it updates and
+# stops (DRT-0300). The routing rounds then use the access points that it
+# wrote. Where the router's markers name a held net after a round, that net
+# is let go and routed with the touched ones in the next round (at most three
+# rounds of a few iterations, then one of the router's full length). Returns
+# the names of the nets let go.
+proc route_held {held_var report_dir} {
+  upvar 1 $held_var held
+  set freed {}
+  set round 0
+  while 1 {
+    incr round
+    set last [expr {$round > 3}]
+    set report $report_dir/7_eco_drc_round$round.rpt
+    file delete $report
+    set route_args [list -output_drc $report -verbose 1 -no_pin_access]
+    if {!$last} {
+      lappend route_args -droute_end_iter 6
+    }
+    detailed_route {*}$route_args
+    lassign [route_markers $report] count names
+    puts "hold: round $round ends with $count markers"
+    if {$count == 0 || $last} {
+      break
+    }
+    set round_freed [let_go held $names]
+    puts "hold: round $round lets go of [llength $round_freed] held nets: $round_freed"
+    lappend freed {*}$round_freed
+    if {[llength $round_freed] == 0} {
+      set round 3
+    }
+  }
+  return $freed
+}
