@@ -7,8 +7,8 @@
 # clock net in both). Here each held net becomes a special net for the
 # router's run: its wire is detached from the net and kept aside, and a copy
 # of its shapes as special wires stands in for it as fixed metal. Its cell
-# pins are marked special as well, as a DEF reader marks the pins of a
-# special net. The router
+# pins stay as they are: marked special too, they made the router's first
+# iteration four times slower and larger than without. The router
 # then sees only the nets to be routed. Release puts the kept wire back and
 # drops the copies, so the held nets' wiring is the start's, bit for bit.
 # Their global routing guides are kept aside too, since the router reads the
@@ -60,12 +60,6 @@ proc hold_wires {nets} {
     $wire detach
     $net clearGuides
     $net setSpecial
-    foreach iterm [$net getITerms] {
-      if {[$iterm isSpecial]} {
-        error "hold: [[$iterm getInst] getName] of [$net getName] is special already"
-      }
-      $iterm setSpecial
-    }
     dict set held [$net getName] [list $net $wire $guides]
   }
   puts "hold: [dict size $held] nets held as fixed shapes ($boxes shapes)"
@@ -92,9 +86,6 @@ proc let_go {held_var names} {
     lassign [dict get $held $name] net wire guides
     $net destroySWires
     $net clearSpecial
-    foreach iterm [$net getITerms] {
-      $iterm clearSpecial
-    }
     $wire attach $net
     restore_guides $net $guides
     dict unset held $name
@@ -111,9 +102,6 @@ proc release_wires {held} {
     }
     $net destroySWires
     $net clearSpecial
-    foreach iterm [$net getITerms] {
-      $iterm clearSpecial
-    }
     $wire attach $net
     restore_guides $net $guides
   }
