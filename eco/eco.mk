@@ -8,7 +8,7 @@ ECO_DESIGN     := $(ECO_BUILD)/design.json
 ECO_RTL_FILES   = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-rtl eco-synth eco-route eco-final eco-views eco-checks eco-routes function-eco release record-eco
+.PHONY: eco-rtl eco-synth eco-place eco-route eco-final eco-views eco-checks eco-routes function-eco release record-eco
 
 # ============================================================================
 # Patched RTL and its synthesis
@@ -37,15 +37,38 @@ $(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) FORCE
 # ============================================================================
 # ECO on the final database
 # ============================================================================
-ECO_ROUTE_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/ready_gate.tcl eco/hold.tcl \
+# Three stages, each redone only when its inputs change: the change itself,
+# placed and globally routed (written as a database, a DEF and guides); the
+# touched nets' detailed routing in a scratch session read from that DEF,
+# with every other net held; and the routed wires built into the database,
+# with the stage's timing.
+ECO_PLACE_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/ready_gate.tcl \
+                    $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
+ECO_SCRATCH_INPUTS := $(ECO_BUILD)/7_eco_placed.odb $(ECO_BUILD)/7_eco_placed.def \
+                      $(ECO_BUILD)/7_eco_placed.guides $(ECO_BUILD)/reports/7_eco.touched.txt \
+                      eco/route_scratch.tcl eco/hold.tcl eco/wires.tcl $(PLATFORM_TCL) $(BLOCK_SETUP) $(BACKEND_SETUP)
+ECO_ROUTE_INPUTS := $(ECO_BUILD)/7_eco_placed.odb $(ECO_BUILD)/7_eco.wires eco/finish.tcl eco/wires.tcl \
                     $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
 
+eco-place: $(ECO_BUILD)/7_eco_placed.odb
 eco-route: $(ECO_BUILD)/7_eco.odb
 
-$(ECO_BUILD)/7_eco.odb: $(BUILD)/6_final.gds FORCE
-	$(call stage,$@,$(ECO_ROUTE_INPUTS),7_eco, \
+$(ECO_BUILD)/7_eco_placed.odb: $(BUILD)/6_final.gds FORCE
+	$(call stage,$@,$(ECO_PLACE_INPUTS),7_eco_place, \
 	  BUILD_DIR=$(ECO_BUILD) STAGE_INPUT=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef \
-	    SDC_FILES="$(SDC_FILES)" STAGE_OUTPUT=$@ $(OPENROAD) eco/ready_gate.tcl)
+	    SDC_FILES="$(SDC_FILES)" $(OPENROAD) eco/ready_gate.tcl)
+
+$(ECO_BUILD)/7_eco.wires: $(ECO_BUILD)/7_eco_placed.odb FORCE
+	$(call stage,$@,$(ECO_SCRATCH_INPUTS),7_eco_route, \
+	  SCRATCH_DEF=$(ECO_BUILD)/7_eco_placed.def SCRATCH_GUIDES=$(ECO_BUILD)/7_eco_placed.guides \
+	    TOUCHED_FILE=$(ECO_BUILD)/reports/7_eco.touched.txt WIRES_FILE=$@ \
+	    RELEASED_FILE=$(ECO_BUILD)/reports/7_eco.released.txt REPORT_DIR=$(ECO_BUILD)/reports \
+	    $(OPENROAD) eco/route_scratch.tcl)
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.wires FORCE
+	$(call stage,$@,$(ECO_ROUTE_INPUTS),7_eco, \
+	  BUILD_DIR=$(ECO_BUILD) STAGE_INPUT=$(ECO_BUILD)/7_eco_placed.odb WIRES_FILE=$(ECO_BUILD)/7_eco.wires \
+	    SDC_FILES="$(SDC_FILES)" STAGE_OUTPUT=$@ $(OPENROAD) eco/finish.tcl)
 
 ECO_FINAL_INPUTS := $(ECO_BUILD)/7_eco.odb flow/lib/final.tcl flow/lib/reports.tcl flow/lib/gds.py \
                     $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)

@@ -7,12 +7,14 @@
 # clock net in both). Here each held net becomes a special net for the
 # router's run: its wire is detached from the net and kept aside, and a copy
 # of its shapes as special wires stands in for it as fixed metal. Its cell
-# pins stay as they are: marked special too, they made the router's first
-# iteration four times slower and larger than without. The router
-# then sees only the nets to be routed. Release puts the kept wire back and
-# drops the copies, so the held nets' wiring is the start's, bit for bit.
-# Their global routing guides are kept aside too, since the router reads the
-# guides of special nets and stops on them (DRT-0218).
+# pins are left as they are. The router then sees only the nets to be
+# routed. Release puts the kept wire back and drops the copies. Their global
+# routing guides are kept aside too, since the router reads the guides of
+# special nets and stops on them (DRT-0218). These procedures run in the
+# ECO's scratch session, read from DEF (eco/route_scratch.tcl): on the
+# ECO's own database, read from its .odb, the router crashed with held nets
+# as it wrote its access points back, and its pin access alone stopped on
+# them (DRT-0300).
 
 # Held nets: a dictionary from net name to {net wire guides}
 proc hold_wires {nets} {
@@ -133,14 +135,11 @@ proc route_markers {report} {
   return [list $count [lsort -unique $nets]]
 }
 
-# Detailed routing with the untouched nets held. The router's pin access
-# runs first, with every net as it is: run with held nets, it finds no
-# preferred access point for the held nets' pins on the cells it updates and
-# stops (DRT-0300). The routing rounds then use the access points that it
-# wrote. Where the router's markers name a held net after a round, that net
-# is let go and routed with the touched ones in the next round (at most three
-# rounds of a few iterations, then one of the router's full length). Returns
-# the names of the nets let go.
+# Detailed routing with the untouched nets held, with the router's own pin
+# access in each round. Where the router's markers name a held net after a
+# round, that net is let go and routed with the touched ones in the next
+# round (at most three rounds of a few iterations, then one of the router's
+# full length). Returns the names of the nets let go.
 proc route_held {held_var report_dir} {
   upvar 1 $held_var held
   set freed {}
@@ -150,7 +149,7 @@ proc route_held {held_var report_dir} {
     set last [expr {$round > 3}]
     set report $report_dir/7_eco_drc_round$round.rpt
     file delete $report
-    set route_args [list -output_drc $report -verbose 1 -no_pin_access]
+    set route_args [list -output_drc $report -verbose 1]
     if {!$last} {
       lappend route_args -droute_end_iter 6
     }

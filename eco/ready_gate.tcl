@@ -4,7 +4,6 @@
 
 source $::env(FLOW_DIR)/lib/views.tcl
 source $::env(BACKEND_SETUP)
-source eco/hold.tcl
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
@@ -496,55 +495,9 @@ filler_placement -prefix ECO_FILL_ $filler_cells
 check_placement -verbose
 global_connect
 
-# Every other routed net is held as fixed metal while the router runs, so
-# that it routes the touched nets around them and rewires none of them.
-set touched_names [dict create]
-foreach net $touched {
-  dict set touched_names [$net getName] 1
-}
-set untouched {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched_names [$net getName]]} {
-    lappend untouched $net
-  }
-}
-# A held net that the router's markers name after a round is let go, so that
-# the router may move its wires; those nets are listed apart.
-pin_access
-set held [hold_wires $untouched]
-set freed [route_held held $report_dir]
-release_wires $held
-
-# Antenna repair as in the frozen flow, with every net free, should the new
-# wires need it.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $report_dir/7_eco_drc_antenna.rpt -verbose 1
-  incr rounds
-}
-check_antennas -report_file $report_dir/7_eco.antenna.rpt
-global_connect
-set freed_file [open $report_dir/7_eco.released.txt w]
-foreach name $freed {
-  puts $freed_file $name
-}
-close $freed_file
-puts "eco: [llength $freed] untouched nets let go for the router"
-write_db $::env(STAGE_OUTPUT)
-
-# ============================================================================
-# End timing
-# ============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/7_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $report_dir/7_eco.spef
-}
-report_checks -from [get_ports m_axis_res_tready] -path_delay max -corner ss -format end -group_path_count 20
-report_checks -through [get_nets u_out.eco_head_next_*] -path_delay max -corner ss -group_path_count 3
-report_checks -through [get_nets u_out.eco_head_next_*] -path_delay min -corner ff -group_path_count 3
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
+# The touched nets are routed in a session of its own from DEF, with every
+# other net held as fixed metal (eco/route_scratch.tcl), and their wires are
+# built into this database afterwards (eco/finish.tcl).
+write_db $::env(BUILD_DIR)/7_eco_placed.odb
+write_def $::env(BUILD_DIR)/7_eco_placed.def
+write_guides $::env(BUILD_DIR)/7_eco_placed.guides
