@@ -75,9 +75,45 @@ proc restore_guides {net guides} {
   }
 }
 
-# A held net given back to the router: its own wire and guides again, so that
-# the router may move its wires where they stand in the way of the touched
-# nets. Returns the names let go.
+# Guides for a held net given back to the router, from its own wire: each
+# segment's box on its layer, and each via's box on both of its layers. The
+# guides file's boxes of untouched nets do not reach their pins (DRT-0218,
+# "guide is not connected to design"), since only the touched nets were
+# routed globally in the ECO; the wire's own boxes connect every pin, and
+# keep the net in its old corridor.
+proc wire_guides {net} {
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set itr [odb::dbWirePathItr]
+  set count 0
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box  [odb::dbWirePathShape_shape_get $shape]
+      set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        set bottom [$via getBottomLayer]
+        set top    [$via getTopLayer]
+        odb::dbGuide_create $net $bottom $top $rect 0
+        odb::dbGuide_create $net $top $bottom $rect 0
+        incr count 2
+      } else {
+        set layer [$box getTechLayer]
+        odb::dbGuide_create $net $layer $layer $rect 0
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# A held net given back to the router: its own wire again, with guides from
+# that wire, so that the router may move its wires where they stand in the
+# way of the touched nets. Returns the names let go.
 proc let_go {held_var names} {
   upvar 1 $held_var held
   set freed {}
@@ -89,7 +125,8 @@ proc let_go {held_var names} {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
-    restore_guides $net $guides
+    $net clearGuides
+    wire_guides $net
     dict unset held $name
     lappend freed $name
   }
@@ -164,6 +201,10 @@ proc route_held {held_var report_dir} {
     lappend freed {*}$round_freed
     if {[llength $round_freed] == 0} {
       set round 3
+    } else {
+      # Without a new pin access, the next round finds the let-go nets'
+      # pins outside their guides and stops (DRT-0215, DRT-0218).
+      pin_access
     }
   }
   return $freed
