@@ -191,9 +191,13 @@ foreach gate $spare_gates {
 set spare_center [center_of $spare_gates]
 set both_center  [center_of [concat $head_gates $spare_gates]]
 
-# tokens_full_q | abort_pending_q, inverted
+# tokens_full_q | abort_pending_q, inverted. The gate stands beside its two
+# registers, which lie about 80 um west of the clock gates: placed among the
+# gates (run 13's first try), the register's inverted output reached it at
+# 321 ps of slew against 320.
 set drain_idle [add_net u_out.eco_drain_idle]
-set cell [add_cell AND2x2_ASAP7_75t_L u_out.eco_drain_idle_and $both_center]
+set cell [add_cell AND2x4_ASAP7_75t_L u_out.eco_drain_idle_and \
+            [center_of [list [inst_named u_out.tokens_full_q_reg] [inst_named u_out.abort_pending_q_reg]]]]
 connect $cell A $tokens_full_n
 connect $cell B $abort_pending_n
 connect $cell Y $drain_idle
@@ -287,10 +291,18 @@ if {[llength $far_points] > 0} {
     incr x [lindex $point 0]
     incr y [lindex $point 1]
   }
+  # The old enable's driver (an AO221x2) drove the 110 um wire to the trunk
+  # buffer itself in run 13's first try, which took 178 ps from the driver's
+  # input to the trunk's output and left the head registers 4.1 ps short at
+  # SS. A strong buffer beside the driver takes the long wire.
+  set feed  [add_net u_out.eco_head_load_feed]
+  set cell  [add_cell BUFx12f_ASAP7_75t_SL u_out.eco_head_load_feed_buf $source_at]
+  connect $cell A $source
+  connect $cell Y $feed
   set trunk [add_net u_out.eco_head_load_trunk]
   set cell  [add_cell BUFx16f_ASAP7_75t_SL u_out.eco_head_load_trunk_buf \
                [list [expr {$x / [llength $far_points]}] [expr {$y / [llength $far_points]}]]]
-  connect $cell A $source
+  connect $cell A $feed
   connect $cell Y $trunk
 }
 
