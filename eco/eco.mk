@@ -46,6 +46,7 @@ ECO_PLACE_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef eco/ready_gate.tc
                     $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
 ECO_SCRATCH_INPUTS := $(ECO_BUILD)/7_eco_placed.odb $(ECO_BUILD)/7_eco_placed.def \
                       $(ECO_BUILD)/7_eco_placed.guides $(ECO_BUILD)/reports/7_eco.touched.txt \
+                      $(ECO_BUILD)/reports/7_eco.added.txt \
                       eco/route_scratch.tcl eco/hold.tcl eco/wires.tcl $(PLATFORM_TCL) $(BLOCK_SETUP) $(BACKEND_SETUP)
 ECO_ROUTE_INPUTS := $(ECO_BUILD)/7_eco_placed.odb $(ECO_BUILD)/7_eco.wires eco/finish.tcl eco/wires.tcl \
                     $(SDC_FILES) $(VIEWS_TCL) $(BACKEND_SETUP)
@@ -61,7 +62,8 @@ $(ECO_BUILD)/7_eco_placed.odb: $(BUILD)/6_final.gds FORCE
 $(ECO_BUILD)/7_eco.wires: $(ECO_BUILD)/7_eco_placed.odb FORCE
 	$(call stage,$@,$(ECO_SCRATCH_INPUTS),7_eco_route, \
 	  SCRATCH_DEF=$(ECO_BUILD)/7_eco_placed.def SCRATCH_GUIDES=$(ECO_BUILD)/7_eco_placed.guides \
-	    TOUCHED_FILE=$(ECO_BUILD)/reports/7_eco.touched.txt WIRES_FILE=$@ \
+	    TOUCHED_FILE=$(ECO_BUILD)/reports/7_eco.touched.txt ADDED_FILE=$(ECO_BUILD)/reports/7_eco.added.txt \
+	    WIRES_FILE=$@ \
 	    RELEASED_FILE=$(ECO_BUILD)/reports/7_eco.released.txt REPORT_DIR=$(ECO_BUILD)/reports \
 	    $(OPENROAD) eco/route_scratch.tcl)
 

@@ -209,3 +209,125 @@ proc route_held {held_var report_dir} {
   }
   return $freed
 }
+
+# The signal pins and obstructions of the given cells, grown by a spacing
+# margin, binned by layer and place: {bin_size bins}, where bins maps
+# "layer,bx,by" to rectangles.
+proc cell_shapes {insts margin} {
+  set bin 2000
+  set bins [dict create]
+  foreach inst $insts {
+    set rects {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend rects [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    # Obstructions are in the cell's own frame: placed by its orientation
+    # (standard cells stand in R0, MX, MY or R180)
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set cell   [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "hold: [$inst getName] stands in $orient"
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend rects [list [$layer getName] [expr {[$cell xMin] + $x0}] [expr {[$cell yMin] + $y0}] \
+                       [expr {[$cell xMin] + $x1}] [expr {[$cell yMin] + $y1}]]
+    }
+    foreach entry $rects {
+      lassign $entry layer x0 y0 x1 y1
+      set grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      for {set bx [expr {[lindex $grown 0] / $bin}]} {$bx <= [lindex $grown 2] / $bin} {incr bx} {
+        for {set by [expr {[lindex $grown 1] / $bin}]} {$by <= [lindex $grown 3] / $bin} {incr by} {
+          dict lappend bins $layer,$bx,$by $grown
+        }
+      }
+    }
+  }
+  return [list $bin $bins]
+}
+
+# The held nets whose wires lie on or beside the given cell shapes. The
+# router takes held wires as fixed, and checks no fixed shape against
+# another, so a held wire over a new cell's pin is never seen (run 13's second
+# try: an M2 wire across an M2 pin of a new NAND3x2, a short found only by
+# sign-off's LVS). Such nets are let go before the first round. A via counts
+# on both of its metal layers, with its whole box.
+proc nets_over_shapes {held shapes} {
+  lassign $shapes bin bins
+  set layers [dict create]
+  foreach key [dict keys $bins] {
+    dict set layers [lindex [split $key ,] 0] 1
+  }
+  set found {}
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set itr   [odb::dbWirePathItr]
+  dict for {name record} $held {
+    lassign $record net wire guides
+    set hit 0
+    $itr begin $wire
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          set on [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set on [list [[$box getTechLayer] getName]]
+        }
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach layer $on {
+          if {![dict exists $layers $layer]} {
+            continue
+          }
+          for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
+              if {![dict exists $bins $layer,$bx,$by]} {
+                continue
+              }
+              foreach rect [dict get $bins $layer,$bx,$by] {
+                lassign $rect r0 s0 r1 s1
+                if {$x0 < $r1 && $r0 < $x1 && $y0 < $s1 && $s0 < $y1} {
+                  set hit 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $name
+    }
+  }
+  return $found
+}

@@ -507,6 +507,15 @@ filler_placement -prefix ECO_FILL_ $filler_cells
 check_placement -verbose
 global_connect
 
+# Every cell that the ECO placed, fill among them, for the routing stage
+set added_file [open $report_dir/7_eco.added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    puts $added_file [$inst getName]
+  }
+}
+close $added_file
+
 # The touched nets are routed in a session of its own from DEF, with every
 # other net held as fixed metal (eco/route_scratch.tcl), and their wires are
 # built into this database afterwards (eco/finish.tcl).

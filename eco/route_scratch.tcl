@@ -12,6 +12,7 @@
 # In:  SCRATCH_DEF     the ECO's placed and globally routed block as DEF
 #      SCRATCH_GUIDES  its global routing guides
 #      TOUCHED_FILE    the nets to route, one name a line
+#      ADDED_FILE      the cells that the ECO placed, fill among them
 # Out: WIRES_FILE      the routed nets' wires (touched and let go)
 #      RELEASED_FILE   the held nets that the router was let route again
 #      REPORT_DIR      the router's marker reports
@@ -50,8 +51,25 @@ foreach net [$block getNets] {
 }
 set held [hold_wires $untouched]
 
+# Held nets whose wires lie on the new cells' pins or obstructions, or
+# nearer to them than M2's minimum spacing (18 nm), are let go before the
+# first round. A margin of 40 nm, which reaches the next track, took in 89.
+set added {}
+set file [open $::env(ADDED_FILE)]
+foreach name [split [string trim [read $file]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scratch: no cell $name in $::env(SCRATCH_DEF)"
+  }
+  lappend added $inst
+}
+close $file
+set blocking [nets_over_shapes $held [cell_shapes $added 18]]
+set freed [let_go held $blocking]
+puts "scratch: [llength $added] new cells, [llength $freed] held nets over them let go: $freed"
+
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock [join $clock_layers -]
-set freed [route_held held $::env(REPORT_DIR)]
+lappend freed {*}[route_held held $::env(REPORT_DIR)]
 
 # The routed nets' wires, read before the held nets get theirs back
 set routed {}

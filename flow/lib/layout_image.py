@@ -71,6 +71,8 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--highlight", nargs="+", default=[],
+                        help="name prefixes of cells drawn on top in cyan, at least 1.5 um wide")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -81,7 +83,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("placement")
-    names = ["clock"] + list(UNITS) + ["macro", "die"]
+    names = ["clock"] + list(UNITS) + ["macro", "die", "highlight"]
     layers = {unit: layout.layer(number, 0) for number, unit in enumerate(names, 1)}
     x0, y0, x1, y1 = die
     edge = (x1 - x0) / 400
@@ -93,6 +95,13 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if args.highlight and name.lstrip("\\").startswith(tuple(args.highlight)):
+            half = 0.75
+            cx, cy = x + width / 2, y + height / 2
+            top.shapes(layers["highlight"]).insert(
+                db.DBox(cx - max(half, width / 2), cy - max(half, height / 2),
+                        cx + max(half, width / 2), cy + max(half, height / 2)))
+            continue
         if master.startswith("fakeram"):
             layer = layers["macro"]
         elif master.startswith("ICG") or name.startswith(CLOCK_PREFIXES):
@@ -104,7 +113,7 @@ def main():
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
-    colors = dict(UNITS, clock=CLOCK_COLOR, macro=MACRO_COLOR, die=0x000000)
+    colors = dict(UNITS, clock=CLOCK_COLOR, macro=MACRO_COLOR, die=0x000000, highlight=0x00e5ff)
     for number, unit in enumerate(names, 1):
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0"
