@@ -439,16 +439,19 @@ foreach cell $added {
 }
 puts "eco: [llength $fill_removed] fill and decap cells removed"
 
+# Only the cells locked here are placed again afterwards: the macros stand
+# LOCKED in the start database, and run 13 set them PLACED with the rest,
+# which the floorplan check on the ECO's products found.
+set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 

@@ -32,13 +32,22 @@ enable by a patch to a copy of the RTL and a scripted change of the final databa
 (specification, section 6). Flow run 10 rebuilt the start database from a fresh clone
 (commit da3cf82, `runs/10_start.rst`): SIGNOFF PASS, 28 checks, with figures equal to
 the last digit to those of a clean-checkout run on another machine of this kind, so
-the flow repeats from RTL to GDS. `runs/signoff.csv` holds run 10's record. Run 11, the
-first ECO on it, broke the result link's tvalid output path and left one clock net
-open, and its router rewired 263 nets beyond those the change touched
-(`runs/11_eco.rst`). Run 12 mended the tvalid path but moved the select tree's trunk
-beside its driver, which left the head registers 115 ps short at SS, and the same clock
-net open again (`runs/12_eco.rst`). The ECO script at this commit combines run 12's
-reset buffer with run 11's trunk place; it has not been run.
+the flow repeats from RTL to GDS. `runs/signoff.csv` holds run 10's record. Runs 11 and
+12, the first ECOs on it, let the router rewire hundreds of untouched nets and left a
+clock net open (`runs/11_eco.rst`, `runs/12_eco.rst`).
+
+Run 13 (`runs/13_eco.rst`) rebuilt the start database on a new machine with an empty
+build folder (the same netlist and start timing as run 10) and ran the ECO with its
+routing in a scratch session read from DEF, in which every untouched net is held as
+fixed special wiring; only the routed nets' wires go back into the ECO's database. The
+ECO stage took about 37 minutes, 27 of them in routing, and no net outside the
+touched ones and those that the stage let go has new wiring. Its second try (commit
+a10eeb1) met setup in the ECO configuration's sign-off (no clock-gate enable behind
+`m_axis_res_tready`, the head registers +22.2 ps at SS) and passed every check but
+two: LVS found a short where a held M2 wire crossed a new cell's M2 pin, and the
+kit's deck found 48 spacing markers (M2 and M3 corner-to-corner, M4) around the
+changed cells. The third try lets go of held nets over the new cells before routing;
+its results are in the run record. The ECO configuration is not signed off.
 
 The table below gives the targets of the statement of work against what has been
 measured in flow run 10 (commit da3cf82), the start database of the ECO. "Sign-off" is
@@ -103,16 +112,19 @@ What is closed:
 
 What is open:
 
-* Release 1.1. Run 11's ECO broke the tvalid output path (-37.3 ps at SS in the ECO
-  stage's timing), and run 12's left the head registers 115 ps short; both left the
-  clock net `clknet_0_u_stage.g_q_row[3].clk_row_301` open. No ECO result has passed
-  the ECO configuration's sign-off, and `signoff run --release` on it from a clean
-  checkout has not been run.
-* The ECO's detailed routing keeps the other nets' wires, but the router still rewires
-  neighbours while it repairs the touched nets (263 beyond the 941 touched in run 11,
-  407 with new shapes in run 12, clock nets among them), and on one clock net it
-  leaves a segment of zero length in both runs. The next step is to hold the untouched
-  nets as special nets during the ECO's routing (`runs/11_eco.rst`, section 4).
+* Release 1.1. No ECO result has passed the ECO configuration's sign-off: run 13's
+  second try failed LVS (one short) and DRC (48 spacing markers of the kit's deck
+  around the changed cells), and `signoff run --release` on it from a clean checkout
+  has not been run (`runs/13_eco.rst`).
+* The ECO's routing holds the untouched nets as special wiring, and the router
+  checks no spacing between two fixed shapes: a held wire over a new cell's pin was
+  found only by LVS. The third try lets go of such nets first; the corner-to-corner
+  spacing markers beside held wires are not yet explained.
+* The ECO's routing lets go of held nets that the router's markers name after a
+  round (27 in the second try, 29 in the third, each listed and checked by
+  `make eco-routes`), so the statement of work's "routes again only the nets that the
+  change touched" is met only with those; the ECO configuration's goal allows 5% of
+  the touched nets.
 * In release 1.0, setup at SS on `m_axis_res_tready` to a clock-gate enable is the
   placement's draw (+10.0 ps in run 09, +27.7 ps in run 10); release 1.1 removes it.
 * The sign-off command's `rtl` check passed in run 10's sign-off and failed in the
@@ -179,7 +191,7 @@ Other targets:
 | `make grid-drc` | the supply grid of the floorplan stage against the kit's DRC deck |
 | `make record`, `make record-eco` | a sign-off run with `--record` of either configuration, which rewrites its rows of `runs/signoff.csv` |
 | `make release` | `signoff run --release` on the ECO configuration |
-| `make eco-rtl`, `eco-synth`, `eco-route`, `eco-final` | the patched copy of the RTL and its synthesis, the ECO stage on `6_final.odb` and the ECO's final products in `build/minivet_swa/eco` |
+| `make eco-rtl`, `eco-synth`, `eco-place`, `eco-route`, `eco-final` | the patched copy of the RTL and its synthesis; the ECO stage on `6_final.odb` in three steps (the change placed and globally routed, written as a database, DEF and guides; the touched nets routed in a scratch session from that DEF with every other net held; their wires built into the database, with the stage's timing); and the ECO's final products in `build/minivet_swa/eco` |
 | `make eco-checks`, `eco-views`, `function-eco` | the own checks and the views of the ECO's products, and the bench, coverage and mutants on the patched RTL |
 | `make gate-enables` | every path from an input port to a clock-gate enable at SS, TT and FF; fails on one from `m_axis_res_tready` |
 | `make own-checks-final` | utilization, SLVT share, insertion and skew, clock-gate coverage, slices and their timing, scan shift and four-state simulation on the final products |
@@ -202,7 +214,7 @@ routing and its repair, 74 of detailed routing, 73 for the closure ECO (which ro
 every signal net again) and 4 for the final stage and GDS. The sign-off command then
 took an hour on seven cores, with the own checks and the views beside it. The result
 ready ECO stage took 57 minutes on eight threads in run 11, 34 of them in detailed
-routing.
+routing, and 37 minutes in run 13, 27 of them in the scratch session's routing.
 
 ## Hand-off views
 
