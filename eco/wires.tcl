@@ -172,21 +172,14 @@ proc build_wire {net ops} {
         lassign $args x y ext id
         dict set ids $id [$enc addPoint $x $y $ext]
       }
-      VIA {
+      VIA - TECH_VIA {
         lassign $args name id
-        set via [$block findVia $name]
+        set owner [expr {$kind eq "VIA" ? $block : $tech}]
+        set via [$owner findVia $name]
         if {$via eq "NULL"} {
-          error "wires: no via $name in the block"
+          error "wires: no via $name ([string tolower $kind])"
         }
-        dict set ids $id [$enc addVia $via]
-      }
-      TECH_VIA {
-        lassign $args name id
-        set via [$tech findVia $name]
-        if {$via eq "NULL"} {
-          error "wires: no technology via $name"
-        }
-        dict set ids $id [$enc addTechVia $via]
+        dict set ids $id [$enc [expr {$kind eq "VIA" ? "addVia" : "addTechVia"}] $via]
       }
       RECT {
         $enc addRect {*}$args
