@@ -173,7 +173,27 @@ keyword). On the third try it passed too, with 588 and 29.
 5. Third try
 ============
 
-THIRD
+The third try let go of three held nets over new cells before the first round
+(``u_out._8468_``, ``net6136`` and a clock leaf of a token gate), then 25 and 1 more in
+two rounds, and ended with no router marker. Its stage timing read as the second
+try's (worst +11.6 ps at SS, no slew or capacitance miss). ``make eco-routes`` passed
+(588 start nets rewired, 29 of them let go). A sign-off run of only the layout checks
+(``--only frozen,goals,lvs,drc,routing``, its own ``--out``) gave:
+
+==================  ======================================================
+check               result
+==================  ======================================================
+frozen              pass; 383 cells added, 976 nets re-routed
+lvs                 pass: the short is gone
+drc                 FAIL: 52 markers, M2.S.6 18, M3.S.6 30, M4.S.2 4
+routing             FAIL: 198 router rule markers, 134 of them corner
+                    spacing on M2 to M6, the rest end-of-line rules
+goals               error: the figures of the checks left out by
+                    ``--only`` were missing, as that option implies
+==================  ======================================================
+
+So letting go of the nets over the new cells cured the short, and the spacing markers
+beside held wires stay, in the same places.
 
 6. Not run, and open
 ====================
@@ -186,8 +206,7 @@ THIRD
 * ``make eco-checks`` ran on the second try only, beside its sign-off run, and
   failed on one check: the floorplan check found the nine macros PLACED, not LOCKED.
   The ECO script set every LOCKED cell PLACED after its legalization, the macros
-  among them; at the commit after this run it unlocks only the cells it locked (not
-  yet run). The other own checks passed: SLVT share 3.32% of 118,270 cells, clock
+  among them; from commit 3ef5eb6 it unlocks only the cells it locked (not yet run). The other own checks passed: SLVT share 3.32% of 118,270 cells, clock
   insertion 336.5 ps and skew 44.6 ps at SS, clock-gate coverage 98.33%, 6,384 slice
   registers in 472 slices with slice timing met (+12.9 ps setup at SS, +4.5 ps hold
   at FF), 16 of 16 scan chains shifting, control outputs known after reset, and

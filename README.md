@@ -46,8 +46,9 @@ a10eeb1) met setup in the ECO configuration's sign-off (no clock-gate enable beh
 `m_axis_res_tready`, the head registers +22.2 ps at SS) and passed every check but
 two: LVS found a short where a held M2 wire crossed a new cell's M2 pin, and the
 kit's deck found 48 spacing markers (M2 and M3 corner-to-corner, M4) around the
-changed cells. The third try lets go of held nets over the new cells before routing;
-its results are in the run record. The ECO configuration is not signed off.
+changed cells. The third try (commit 9ad3f77) lets go of held nets over the new
+cells before routing: LVS then passes, and the spacing markers stay (52 of the deck,
+198 of the routing check). The ECO configuration is not signed off.
 
 The table below gives the targets of the statement of work against what has been
 measured in flow run 10 (commit da3cf82), the start database of the ECO. "Sign-off" is
@@ -116,10 +117,14 @@ What is open:
   second try failed LVS (one short) and DRC (48 spacing markers of the kit's deck
   around the changed cells), and `signoff run --release` on it from a clean checkout
   has not been run (`runs/13_eco.rst`).
-* The ECO's routing holds the untouched nets as special wiring, and the router
-  checks no spacing between two fixed shapes: a held wire over a new cell's pin was
-  found only by LVS. The third try lets go of such nets first; the corner-to-corner
-  spacing markers beside held wires are not yet explained.
+* The ECO's routing holds the untouched nets as special wiring. The router checks no
+  rule between two fixed shapes, so a held wire over a new cell's pin was found only
+  by LVS (the third try lets go of such nets first), and it keeps corner-spacing and
+  end-of-line rules against special wiring less than against regular wires: both
+  tries left 48 to 52 markers of the kit's deck and about 170 to 200 of the routing
+  check beside held wires around the changed cells.
+* The ECO script left the nine macros PLACED instead of LOCKED in runs 11 to 13 (the
+  floorplan check on the ECO's products); fixed at commit 3ef5eb6, not yet run.
 * The ECO's routing lets go of held nets that the router's markers name after a
   round (27 in the second try, 29 in the third, each listed and checked by
   `make eco-routes`), so the statement of work's "routes again only the nets that the
