@@ -73,6 +73,15 @@ Trials on the way, in this run and before it:
   before the round, cured it; without the new pin access the next round found the
   let-go nets' pins outside their guides, on the block and on a small one.
 
+.. image:: 13_eco.png
+
+*The second try's final block, drawn from its DEF by* ``flow/lib/layout_image.py``
+*with* ``--highlight u_out.eco_``: *the ECO's cells in cyan, at least 1.5 um wide, the
+units as in the README's picture. Most stand among the head registers in the output
+unit's east part; the group at the middle is the feed buffer and the drain-idle
+gate beside the old enable's driver, and the lone one at the south edge is the
+reset buffer beside the reset register.*
+
 3. Three tries
 ==============
 
