@@ -43,10 +43,10 @@ fixed special wiring; only the routed nets' wires go back into the ECO's databas
 ECO stage took about 37 minutes, 27 of them in routing, and no net outside the
 touched ones and those that the stage let go has new wiring. Its second try (commit
 a10eeb1) met setup in the ECO configuration's sign-off (no clock-gate enable behind
-`m_axis_res_tready`, the head registers +22.2 ps at SS) and passed every check but
-two: LVS found a short where a held M2 wire crossed a new cell's M2 pin, and the
-kit's deck found 48 spacing markers (M2 and M3 corner-to-corner, M4) around the
-changed cells. The third try (commit 9ad3f77) lets go of held nets over the new
+`m_axis_res_tready`, the head registers +22.2 ps at SS) and passed 26 checks, but
+failed three: LVS found a short where a held M2 wire crossed a new cell's M2 pin, the
+kit's deck found 48 spacing markers (M2 and M3 corner-to-corner, M4), and the routing
+check 167 rule markers, all beside held wires around the changed cells. The third try (commit 9ad3f77) lets go of held nets over the new
 cells before routing: LVS then passes, and the spacing markers stay (52 of the deck,
 198 of the routing check). The ECO configuration is not signed off.
 
