@@ -211,7 +211,10 @@ beside held wires stay, in the same places.
 * The spacing markers beside held wires are open. A next step is a last router pass
   in the scratch session with every held net regular again, so that the router sees
   those rules, and the nets whose wires then change found by comparing the session's
-  DEF before and after.
+  DEF before and after. One such pass was tried on the third try's scratch session
+  with guides drawn from every net's own wire: it stopped at once on DRT-0218, as the
+  let-go rounds did before pin access was run again, so it needs the same new pin
+  access first. It has not been tried with that.
 * ``make eco-checks`` ran on the second try only, beside its sign-off run, and
   failed on one check: the floorplan check found the nine macros PLACED, not LOCKED.
   The ECO script set every LOCKED cell PLACED after its legalization, the macros
