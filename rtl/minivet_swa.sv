@@ -61,6 +61,7 @@ module minivet_swa
   logic engine_reset_request;
   logic engine_reset_active;
   logic ctrl_edge_next;
+  logic checks_off;
 
   swa_clkrst u_clkrst (
     .clk_core             (clk_core),
@@ -75,7 +76,8 @@ module minivet_swa
     .rst_ctrl             (rst_ctrl),
     .test_enable          (test_enable),
     .engine_reset_active  (engine_reset_active),
-    .ctrl_edge_next       (ctrl_edge_next)
+    .ctrl_edge_next       (ctrl_edge_next),
+    .checks_off           (checks_off)
   );
 
   // ---------------------------------------------------------------------------
@@ -103,6 +105,7 @@ module minivet_swa
     .rst_link             (rst_link),
     .ctrl_edge_next       (ctrl_edge_next),
     .test_enable          (test_enable),
+    .checks_off           (checks_off),
     .s_axil_awvalid       (s_axil_awvalid),
     .s_axil_awready       (s_axil_awready),
     .s_axil_awaddr        (s_axil_awaddr),
@@ -156,6 +159,7 @@ module minivet_swa
     .clk               (clk_core),
     .rst               (rst_core),
     .test_enable       (test_enable),
+    .checks_off        (checks_off),
     .active_params     (active_params),
     .s_axis_tok_tvalid (s_axis_tok_tvalid),
     .s_axis_tok_tready (s_axis_tok_tready),
@@ -193,7 +197,7 @@ module minivet_swa
   swa_sram_token u_tok_q0 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (q_write_enable[0]),
     .write_address (token_write_address),
     .write_data    (token_write_data),
@@ -205,7 +209,7 @@ module minivet_swa
   swa_sram_token u_tok_k0 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (k_write_enable[0]),
     .write_address (token_write_address),
     .write_data    (token_write_data),
@@ -217,7 +221,7 @@ module minivet_swa
   swa_sram_token u_tok_v0 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (v_write_enable[0]),
     .write_address (token_write_address),
     .write_data    (token_write_data),
@@ -229,7 +233,7 @@ module minivet_swa
   swa_sram_token u_tok_q1 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (q_write_enable[1]),
     .write_address (token_write_address),
     .write_data    (token_write_data),
@@ -241,7 +245,7 @@ module minivet_swa
   swa_sram_token u_tok_k1 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (k_write_enable[1]),
     .write_address (token_write_address),
     .write_data    (token_write_data),
@@ -253,7 +257,7 @@ module minivet_swa
   swa_sram_token u_tok_v1 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (v_write_enable[1]),
     .write_address (token_write_address),
     .write_data    (token_write_data),
@@ -308,6 +312,7 @@ module minivet_swa
     .clk                 (clk_core),
     .rst                 (rst_core),
     .test_enable         (test_enable),
+    .checks_off          (checks_off),
     .job_valid           (job_valid),
     .job_desc            (job_desc),
     .release_qk          (release_qk),
@@ -425,6 +430,7 @@ module minivet_swa
     .clk                 (clk_core),
     .rst                 (rst_core),
     .test_enable         (test_enable),
+    .checks_off          (checks_off),
     .job_desc            (job_desc),
     .handoff_value       (handoff_value),
     .qk_handoff          (qk_handoff),
@@ -452,6 +458,7 @@ module minivet_swa
     .clk                 (clk_core),
     .rst                 (rst_core),
     .test_enable         (test_enable),
+    .checks_off          (checks_off),
     .pv_start            (pv_start),
     .rcp_max             (rcp_max),
     .rcp_value           (rcp_value),
@@ -471,7 +478,7 @@ module minivet_swa
   swa_sram_score u_score0 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (score_write_enable[0]),
     .write_address (score_write_address),
     .write_data    (score_write_data),
@@ -483,7 +490,7 @@ module minivet_swa
   swa_sram_score u_score1 (
     .clk           (clk_core),
     .rst           (rst_core),
-    .test_enable   (test_enable),
+    .checks_off    (checks_off),
     .write_enable  (score_write_enable[1]),
     .write_address (score_write_address),
     .write_data    (score_write_data),
@@ -513,6 +520,7 @@ module minivet_swa
     .rst               (rst_core),
     .rst_link          (rst_link),
     .test_enable       (test_enable),
+    .checks_off        (checks_off),
     .pv_valid          (pv_valid),
     .pv_sum            (handoff_value),
     .pv_first          (pv_first),

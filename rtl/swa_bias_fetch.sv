@@ -6,6 +6,7 @@ module swa_bias_fetch (
   input  logic                           clk,
   input  logic                           rst,
   input  logic                           test_enable,
+  input  logic                           checks_off,
 
   // Step of the softmax lanes
   input  logic                           step_active,
@@ -98,7 +99,7 @@ module swa_bias_fetch (
     read_phase_q   <= step_phase;
     read_column_q  <= column_offset;
     read_split_q   <= split_x;
-    assert (test_enable || (word_row <= 4'd14))
+    assert (checks_off || (word_row <= 4'd14))
       else $error("bias row offset %0d out of range", word_row);
   end
 

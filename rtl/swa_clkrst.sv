@@ -15,7 +15,8 @@ module swa_clkrst (
   output logic rst_ctrl,
   output logic test_enable,
   output logic engine_reset_active,
-  output logic ctrl_edge_next
+  output logic ctrl_edge_next,
+  output logic checks_off
 );
 
   // Engine reset length in clk_core cycles, minus one
@@ -39,10 +40,11 @@ module swa_clkrst (
     rst_q <= ~rst_n;
   end
 
-  // The phase is held at 1 in reset, so clk_ctrl follows clk_core and the
-  // control domain is reset as well.
+  // The phase is set from the edge at which rst_n is first sampled low and held
+  // at 1 in reset, so clk_ctrl follows clk_core from that edge on whatever the
+  // phase was, and the control domain sees every reset of the core.
   always_ff @(posedge clk_core) begin
-    if (rst_q) begin
+    if (!rst_n || rst_q) begin
       phase_q <= 1'b1;
     end
     else begin
@@ -73,8 +75,9 @@ module swa_clkrst (
   // ---------------------------------------------------------------------------
 
   // The request stays high until the control domain sees the reset end, so
-  // the served flag makes it act once.
-  assign engine_start = engine_reset_request & ~engine_served_q & ~engine_reset_q;
+  // the served flag makes it act once. A request is not taken while the
+  // control domain is in reset, since it is cleared there.
+  assign engine_start = engine_reset_request & ~engine_served_q & ~engine_reset_q & ~rst_ctrl_q;
 
   always_ff @(posedge clk_core) begin
     if (rst_q) begin
@@ -109,5 +112,10 @@ module swa_clkrst (
   assign rst_ctrl            = rst_ctrl_q;
   assign rst_core            = rst_q | engine_reset_q;
   assign engine_reset_active = engine_reset_q | engine_start;
+
+  // The design's assertions are off in test mode and while either domain is in
+  // reset, since scan shift leaves every register, the reset registers too,
+  // with data of no meaning.
+  assign checks_off          = test_enable | ~rst_n | rst_q | rst_ctrl_q;
 
 endmodule

@@ -6,6 +6,7 @@ module swa_exp (
   input  logic                                              clk,
   input  logic                                              rst,
   input  logic                                              test_enable,
+  input  logic                                              checks_off,
 
   // Maxima and reciprocals of the row tile
   input  logic                                              pv_start,
@@ -64,7 +65,7 @@ module swa_exp (
       // The lanes read the maximum at the difference stage and the reciprocal
       // at the product stage, so no request of the previous phase may still
       // be ahead of the product stage.
-      assert (test_enable || !pv_start || stage_valid_q[STAGES-4:0] == '0)
+      assert (checks_off || !pv_start || stage_valid_q[STAGES-4:0] == '0)
         else $error("PV start with probabilities of the previous phase in flight");
     end
   end
@@ -81,6 +82,7 @@ module swa_exp (
     swa_exp_lane u_lane (
       .clk         (clk),
       .test_enable (test_enable),
+      .checks_off  (checks_off),
       .load        (pv_start),
       .row_max     (rcp_max[r]),
       .row_rcp     (rcp_value[r]),

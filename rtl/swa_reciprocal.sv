@@ -6,6 +6,7 @@ module swa_reciprocal (
   input  logic                                                clk,
   input  logic                                                rst,
   input  logic                                                test_enable,
+  input  logic                                                checks_off,
 
   // Moves from the lanes
   input  logic                                                max_move,
@@ -85,11 +86,11 @@ module swa_reciprocal (
         end
       endcase
 
-      assert (test_enable || (!pv_start || state_q == SET_READY))
+      assert (checks_off || (!pv_start || state_q == SET_READY))
         else $error("PV start without ready reciprocals");
-      assert (test_enable || (!max_move || state_q == SET_FREE))
+      assert (checks_off || (!max_move || state_q == SET_FREE))
         else $error("maxima moved into a busy set");
-      assert (test_enable || (!sum_move || state_q == SET_FILLING))
+      assert (checks_off || (!sum_move || state_q == SET_FILLING))
         else $error("sums moved into a set without maxima");
     end
   end
@@ -173,7 +174,7 @@ module swa_reciprocal (
     if (sum_move) begin
       value_set_q <= lane_sum;
       for (int r = 0; r < ROWS; r++) begin
-        assert (test_enable || (lane_sum[r] >= SUM_BITS'(1 << 15)))
+        assert (checks_off || (lane_sum[r] >= SUM_BITS'(1 << 15)))
           else $error("row %0d sum %0d below 2^15", r, lane_sum[r]);
       end
     end

@@ -11,6 +11,7 @@ module swa_regs
   input  logic                rst_link,
   input  logic                ctrl_edge_next,
   input  logic                test_enable,
+  input  logic                checks_off,
 
   input  logic                s_axil_awvalid,
   output logic                s_axil_awready,
@@ -93,9 +94,9 @@ module swa_regs
   // Jobs and aborts are far apart, so two of them never meet in one hold.
   always_ff @(posedge clk_core) begin
     if (!rst_link) begin
-      assert (test_enable || (!(job_done && event_hold_q[1] && !ctrl_edge_next)))
+      assert (checks_off || (!(job_done && event_hold_q[1] && !ctrl_edge_next)))
         else $error("job done event merged with an untaken one");
-      assert (test_enable || (!(aborted && event_hold_q[2] && !ctrl_edge_next)))
+      assert (checks_off || (!(aborted && event_hold_q[2] && !ctrl_edge_next)))
         else $error("abort event merged with an untaken one");
     end
   end
@@ -285,7 +286,7 @@ module swa_regs
 
   always_ff @(posedge clk_ctrl) begin
     if (!rst_ctrl) begin
-      assert (test_enable || ((irq_status_next & event_hold_q) == event_hold_q))
+      assert (checks_off || ((irq_status_next & event_hold_q) == event_hold_q))
         else $error("core event not taken into IRQ_STATUS");
     end
   end

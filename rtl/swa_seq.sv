@@ -8,6 +8,7 @@ module swa_seq
   input  logic              clk,
   input  logic              rst,
   input  logic              test_enable,
+  input  logic              checks_off,
 
   // Jobs
   input  logic [1:0]        job_valid,
@@ -701,24 +702,24 @@ module swa_seq
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (pv_start_q)
-        assert (test_enable || (rcp_ready))
+        assert (checks_off || (rcp_ready))
           else $error("PV phase started before the reciprocals of its row tile were ready");
       if (handoff_load)
-        assert (test_enable || ((qk_untaken == 4'd0) || ((qk_untaken == 4'd1) && qk_take)))
+        assert (checks_off || ((qk_untaken == 4'd0) || ((qk_untaken == 4'd1) && qk_take)))
           else $error("hand-off load found QK values not yet taken");
       if (handoff_load)
-        assert (test_enable || (!take_active_q || (take_column_q == 3'(NCOLS - 1))))
+        assert (checks_off || (!take_active_q || (take_column_q == 3'(NCOLS - 1))))
           else $error("hand-off load found PV takes pending");
-      assert (test_enable || (!(qk_take && take_active_q)))
+      assert (checks_off || (!(qk_take && take_active_q)))
         else $error("QK and PV takes in the same cycle");
       if (qk_tile_end && !qk_tile_last)
-        assert (test_enable || (spare_full_q))
+        assert (checks_off || (spare_full_q))
           else $error("next key tile not in the spare set at a tile end");
-      assert (test_enable || ((q_read_enable & ~job_valid) == 2'b00))
+      assert (checks_off || ((q_read_enable & ~job_valid) == 2'b00))
         else $error("Q read from a bank without a job");
-      assert (test_enable || ((k_read_enable & ~job_valid) == 2'b00))
+      assert (checks_off || ((k_read_enable & ~job_valid) == 2'b00))
         else $error("K read from a bank without a job");
-      assert (test_enable || ((v_read_enable & ~job_valid) == 2'b00))
+      assert (checks_off || ((v_read_enable & ~job_valid) == 2'b00))
         else $error("V read from a bank without a job");
     end
   end

@@ -6,6 +6,7 @@ module swa_softmax (
   input  logic                                                clk,
   input  logic                                                rst,
   input  logic                                                test_enable,
+  input  logic                                                checks_off,
 
   // Job descriptors
   input  swa_pkg::job_t [1:0]                                 job_desc,
@@ -152,11 +153,11 @@ module swa_softmax (
         step_key_q    <= 3'd0;
         step_phase_q  <= 2'd0;
         remaining_q   <= qk_keys;
-        assert (test_enable || (!step_active_q || step_end))
+        assert (checks_off || (!step_active_q || step_end))
           else $error("QK hand-off while the lanes still step through the previous one");
-        assert (test_enable || (remaining_q == 4'd0))
+        assert (checks_off || (remaining_q == 4'd0))
           else $error("QK hand-off with %0d values untaken", remaining_q);
-        assert (test_enable || (qk_keys != 4'd0 && qk_keys <= 4'(swa_pkg::NCOLS)))
+        assert (checks_off || (qk_keys != 4'd0 && qk_keys <= 4'(swa_pkg::NCOLS)))
           else $error("QK hand-off with %0d keys", qk_keys);
       end
       else begin
@@ -219,6 +220,7 @@ module swa_softmax (
     .clk               (clk),
     .rst               (rst),
     .test_enable       (test_enable),
+    .checks_off        (checks_off),
     .step_active       (step_active_q),
     .step_phase        (step_phase_q),
     .key_address       (key_address),
@@ -243,12 +245,12 @@ module swa_softmax (
       end
       else begin
         if (stage_valid_q[STAGE_SCORE]) begin
-          assert (test_enable || (bias_fresh_q[r]))
+          assert (checks_off || (bias_fresh_q[r]))
             else $error("lane %0d scores a key without its bias", r);
         end
 
         if (lane_capture[r]) begin
-          assert (test_enable || (!bias_fresh_q[r] || stage_valid_q[STAGE_SCORE]))
+          assert (checks_off || (!bias_fresh_q[r] || stage_valid_q[STAGE_SCORE]))
             else $error("lane %0d takes a second bias byte for one key", r);
         end
 
@@ -270,6 +272,7 @@ module swa_softmax (
       .clk           (clk),
       .rst           (rst),
       .test_enable   (test_enable),
+      .checks_off    (checks_off),
       .handoff_value (handoff_value[r]),
       .take          (take),
       .first         (first_key),
@@ -346,9 +349,9 @@ module swa_softmax (
       max_done_q <= (max_done_q & ~max_move) | (stage_valid_q[STAGE_DIFF] & stage_last_q[STAGE_DIFF]);
       sum_done_q <= (sum_done_q & ~sum_move) | (stage_valid_q[STAGE_SUM] & stage_last_q[STAGE_SUM]);
 
-      assert (test_enable || (!(stage_valid_q[STAGE_DIFF] && stage_first_q[STAGE_DIFF]) || !max_done_q || max_move))
+      assert (checks_off || (!(stage_valid_q[STAGE_DIFF] && stage_first_q[STAGE_DIFF]) || !max_done_q || max_move))
         else $error("row tile starts before the maxima of the previous one moved");
-      assert (test_enable || (!(stage_valid_q[STAGE_SUM] && stage_first_q[STAGE_SUM]) || !sum_done_q || sum_move))
+      assert (checks_off || (!(stage_valid_q[STAGE_SUM] && stage_first_q[STAGE_SUM]) || !sum_done_q || sum_move))
         else $error("row tile starts before the sums of the previous one moved");
     end
   end
@@ -357,6 +360,7 @@ module swa_softmax (
     .clk         (clk),
     .rst         (rst),
     .test_enable (test_enable),
+    .checks_off  (checks_off),
     .max_move    (max_move),
     .sum_move    (sum_move),
     .lane_max    (lane_max),

@@ -6,6 +6,7 @@ module swa_softmax_lane (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
+  input  logic        checks_off,
 
   // Head of the row's hand-off chain
   input  logic [23:0] handoff_value,
@@ -108,7 +109,7 @@ module swa_softmax_lane (
   always_ff @(posedge take_clk) begin
     acc_q        <= handoff_value[20:0];
     first_take_q <= first;
-    assert (test_enable || (handoff_value[23:20] == {4{handoff_value[20]}}))
+    assert (checks_off || (handoff_value[23:20] == {4{handoff_value[20]}}))
       else $error("QK sum 0x%06h exceeds 21 bits", handoff_value);
   end
 
@@ -379,12 +380,12 @@ module swa_softmax_lane (
   always_ff @(posedge sum_clk) begin
     if (greater_exp_q) begin
       sum_q <= rescale_top[21:0];
-      assert (test_enable || (rescale_top[23:22] == 2'b00))
+      assert (checks_off || (rescale_top[23:22] == 2'b00))
         else $error("rescaled sum exceeds 22 bits");
     end
     else begin
       sum_q <= accumulated[21:0];
-      assert (test_enable || (!accumulated[22]))
+      assert (checks_off || (!accumulated[22]))
         else $error("sum exceeds 22 bits");
     end
   end

@@ -5,7 +5,7 @@
 module swa_sram_score (
   input  logic         clk,
   input  logic         rst,
-  input  logic         test_enable,
+  input  logic         checks_off,
   input  logic         write_enable,
   input  logic [7:0]   write_address,
   input  logic [127:0] write_data,
@@ -25,7 +25,7 @@ module swa_sram_score (
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (test_enable || (!(write_enable && read_enable))) else $error("score macro written and read in one cycle");
+      assert (checks_off || (!(write_enable && read_enable))) else $error("score macro written and read in one cycle");
     end
   end
 

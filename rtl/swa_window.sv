@@ -8,6 +8,7 @@ module swa_window
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   test_enable,
+  input  logic                   checks_off,
   input  params_t                active_params,
 
   input  logic                   s_axis_tok_tvalid,
@@ -348,9 +349,9 @@ module swa_window
 
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (test_enable || (!(q_write_enable[b] && owned_q[b][0]))) else $error("write to an owned Q macro");
-        assert (test_enable || (!(k_write_enable[b] && owned_q[b][1]))) else $error("write to an owned K macro");
-        assert (test_enable || (!(v_write_enable[b] && owned_q[b][2]))) else $error("write to an owned V macro");
+        assert (checks_off || (!(q_write_enable[b] && owned_q[b][0]))) else $error("write to an owned Q macro");
+        assert (checks_off || (!(k_write_enable[b] && owned_q[b][1]))) else $error("write to an owned K macro");
+        assert (checks_off || (!(v_write_enable[b] && owned_q[b][2]))) else $error("write to an owned V macro");
       end
     end
   end
