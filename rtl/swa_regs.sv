@@ -292,7 +292,7 @@ module swa_regs
   end
 
   assign engine_reset_request = engine_reset_q;
-  assign irq                  = irq_q;
+  assign irq                  = irq_q & ~rst_ctrl;
 
   // ---------------------------------------------------------------------------
   // Read data
@@ -390,14 +390,15 @@ module swa_regs
   // ---------------------------------------------------------------------------
 
   // Outputs are forced low while the control domain is in reset, so that no
-  // transfer is taken then.
+  // transfer is taken then. The reset register is set one clk_ctrl edge before
+  // the registers clear, and the fabric samples at that edge.
   assign s_axil_awready = write_ready_q & ~rst_ctrl;
   assign s_axil_wready  = write_ready_q & ~rst_ctrl;
   assign s_axil_bvalid  = write_resp_q  & ~rst_ctrl;
-  assign s_axil_bresp   = error_q ? RESP_SLVERR : RESP_OKAY;
+  assign s_axil_bresp   = (error_q & ~rst_ctrl) ? RESP_SLVERR : RESP_OKAY;
   assign s_axil_arready = read_ready_q  & ~rst_ctrl;
   assign s_axil_rvalid  = read_resp_q   & ~rst_ctrl;
-  assign s_axil_rdata   = rdata_q;
-  assign s_axil_rresp   = error_q ? RESP_SLVERR : RESP_OKAY;
+  assign s_axil_rdata   = rdata_q & {32{~rst_ctrl}};
+  assign s_axil_rresp   = (error_q & ~rst_ctrl) ? RESP_SLVERR : RESP_OKAY;
 
 endmodule

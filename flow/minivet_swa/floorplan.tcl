@@ -19,10 +19,10 @@ proc snap {value pitch} {
 # ============================================================================
 # Outline
 # ============================================================================
-# The core holds the scan-mapped cells and the macros at the target
-# utilization. Die and core are both exactly 3:2, because the side margins are
-# 1.5 times the top and bottom ones, and the height is a whole number of row
-# pairs, so every edge falls on the site grid.
+# The outline is fixed at 339 row pairs of core height, the size that the
+# target utilization gave at RTL freeze. Die and core are both exactly 3:2,
+# because the side margins are 1.5 times the top and bottom ones, and every
+# edge falls on the site grid.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,11 +38,10 @@ if {abs($macro_area - $macro_area_um2) > 1.0} {
   error "floorplan: macro area $macro_area um2, the plan has $macro_area_um2"
 }
 
-set core_goal   [expr {($cell_area + $macro_area) / $target_utilization}]
 set margin_y    $core_margin_um
 set margin_x    [expr {$die_aspect * $margin_y}]
 set row_pair    [expr {2.0 * $row_y}]
-set core_height [expr {ceil(sqrt($core_goal / $die_aspect) / $row_pair) * $row_pair}]
+set core_height [expr {$core_row_pairs * $row_pair}]
 set core_width  [expr {$die_aspect * $core_height}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]
 set die_height  [expr {$core_height + 2.0 * $margin_y}]

@@ -19,6 +19,7 @@ set tie_low            {TIELOx1_ASAP7_75t_L L}
 set place_vts          {LVT RVT SLVT}
 set place_dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICG*}
 set target_utilization 0.54
+set core_row_pairs     339
 set macro_area_um2     12497
 set die_aspect         1.5
 set core_margin_um     2.16
