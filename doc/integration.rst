@@ -120,10 +120,11 @@ the fabric with the latency of ``clk_ctrl_out`` against that arrival.
 =========
 
 ``rst_n`` is active low and synchronous to ``clk_core``, with the budget of the token
-link. It is registered once at the edge and resets both clock domains. While it is low,
-``clk_ctrl`` and ``clk_ctrl_out`` follow ``clk_core``, so the control domain sees clock
-edges during reset. Note that the fabric on ``clk_ctrl_out`` then also sees every core
-edge, so it should be held in reset for the same time.
+link. It is registered at every ``clk_core`` edge and resets both clock domains. From
+the edge after the first at which it is sampled low until the last reset edge of the
+control domain, ``clk_ctrl`` and ``clk_ctrl_out`` follow ``clk_core``, so a pulse of any
+length resets the control domain. Note that the fabric on ``clk_ctrl_out`` then also
+sees every core edge, so it should be held in reset for the same time.
 
 The phase of ``clk_ctrl`` is fixed by the release of ``rst_n`` (specification, section
 5.2). With E0 the first ``clk_core`` rising edge at which ``rst_n`` is sampled high, the
@@ -134,32 +135,35 @@ events after reset fall on the edges listed below.
 ==========================================  =====================================
  ``clk_ctrl_out`` rises                     E0, E0+1, E0+3, E0+5 and every second
                                             edge after
- control domain leaves reset                E0+1
+ last reset edge of the control domain      E0+1
  first register bus handshake can complete  E0+5
- core domain leaves reset                   at most 2 edges after E0
- ``s_axis_tok_tready`` rises                at most 4 edges after E0
+ last reset edge of the core domain         E0
+ first token beat can be accepted           E0+2
 ==========================================  =====================================
 
 The engine reset (CTRL.ENGINE_RESET) resets the core domain alone for 4 ``clk_core``
 cycles and keeps the registers and the bias table (specification, section 5.3). What
-each reset does at the ports is listed below. No port accepts a transfer while the logic
-behind it is in reset.
+each reset does at the ports is listed below. In the ``rst_n`` column, edges are
+``clk_core`` edges counted from the first at which ``rst_n`` is sampled low, which is
+edge 1, and they hold for a pulse of any length on either ``clk_ctrl`` phase. No port
+accepts a transfer while the logic behind it is in reset.
 
 ==========================  ===================================  ======================================
  ports                      ``rst_n`` low                        engine reset
 ==========================  ===================================  ======================================
- ``s_axis_tok_tready``      low, until at most 4 edges after E0  low for the reset, then the next beat
+ ``s_axis_tok_tready``      low from edge 2, high again at E0+2  low for the reset, then the next beat
                                                                  must be beat 0 of a job
- ``m_axis_res_tvalid`` and  low, the link is reset               a beat already offered is kept until
+ ``m_axis_res_tvalid`` and  low from edge 2, the link is reset   a beat already offered is kept until
  the result beat                                                 accepted, then an open packet gets a
                                                                  closing beat (``tlast``, zero data,
                                                                  status 1 in ``tuser``)
- ``s_axil_awready``,        low while the control domain is in   unchanged, an access in progress
- ``wready``, ``arready``,   reset, an access in progress is      completes
- ``bvalid``, ``rvalid``     lost
- ``irq``                    low, the enables and status clear    kept, ABORTED is raised when a closing
-                                                                 beat is accepted
- ``clk_ctrl_out``           follows ``clk_core``                 unchanged
+ ``s_axil_awready``,        low from edge 3, an access in        unchanged, an access in progress
+ ``wready``, ``arready``,   progress is lost                     completes
+ ``bvalid``, ``rvalid``
+ ``irq``                    low from edge 3, the enables and     kept, ABORTED is raised when a closing
+                            status clear                         beat is accepted
+ ``clk_ctrl_out``           rises at every edge from edge 2 to   unchanged
+                            E0+1
 ==========================  ===================================  ======================================
 
 The output projection engine must discard the partial packet that a closing beat ends.

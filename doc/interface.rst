@@ -105,16 +105,18 @@ read are both waiting, the write is served first. The response comes at least on
 
 Write strobes select the bytes written in every register. Bias table writes need all
 four strobes, and any other strobe pattern there is answered with SLVERR and writes
-nothing. Addresses that hold no register read as 0 and ignore writes, with response
-OKAY.
+nothing. Addresses that hold no register read as 0 and ignore writes, and writes to ID
+and STATUS are ignored, all with response OKAY.
 
 5. Registers
 ============
 
-The registers are listed below. The parameter registers (MODE, SCORE_SCALE and
-OUT_SCALE) form the pending set, which software writes and reads back. A write of 1 to
-CTRL.COMMIT copies the whole pending set into the active set at one ``clk_ctrl`` edge.
-Jobs take their parameters from the active set (specification, section 2.6).
+The registers are listed below. Bits outside the listed fields read as 0 and ignore
+writes. The parameter registers (MODE, SCORE_SCALE and OUT_SCALE) form the pending set,
+which software writes and reads back. A write of 1 to CTRL.COMMIT copies the whole
+pending set into the active set at one ``clk_ctrl`` edge. The active set resets to the
+reset values of the pending set. Jobs take their parameters from the active set
+(specification, section 2.6).
 
 ========= ============= ====== ============= ==========================================
  offset    name          type   reset         fields
@@ -135,18 +137,24 @@ Jobs take their parameters from the active set (specification, section 2.6).
 The fields behave as follows.
 
 * CTRL.ENGINE_RESET: a write of 1 starts an engine reset (specification, section 5.3).
-  The bit reads as 1 until the reset has ended. Writing 1 while it reads 1 has no
-  further effect, and writing 0 does nothing.
-* CTRL.COMMIT: a write of 1 copies the pending set into the active set. The bit reads
-  as 0.
-* STATUS.BUSY: a job is loading, queued or being computed, or one of its results has not
-  yet been accepted by the output link.
+  The bit reads as 1 until the reset has ended. It falls at the sixth ``clk_core`` edge
+  after the write's handshake, the edge after which ``s_axis_tok_tready`` is high again.
+  Writing 1 while it reads 1 has no further effect, and writing 0 does nothing.
+* CTRL.COMMIT: a write of 1 copies the pending set into the active set at the
+  ``clk_ctrl`` edge of the write's handshake, before its response. The bit reads as 0.
+* STATUS.BUSY: a job is loading, queued or being computed, one of its results has not
+  yet been accepted by the output link, the input buffer holds a beat (also one that is
+  dropped), an engine reset is under way (from the second ``clk_core`` edge after the
+  write's handshake until the reset has ended), or a closing beat waits.
 * STATUS.DROPPING: the window unit is dropping beats after a framing error.
 * IRQ_STATUS: each bit is set by its event and cleared by writing 1. An event in the same
   cycle as the clearing write leaves the bit set. FRAME_ERROR is a framing error
   (specification, section 2.5), JOB_DONE is the acceptance of a job's last result beat,
-  and ABORTED is the acceptance of a closing beat.
-* ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+  and ABORTED is the acceptance of a closing beat. An event sets its bit, and ``irq``, at
+  most 3 ``clk_core`` edges after the edge at which its beat is accepted (for
+  FRAME_ERROR, taken by the window unit).
+* ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. A write to
+  IRQ_STATUS or IRQ_ENABLE acts on ``irq`` at its handshake.
 * BIAS: the bias table (specification, section 3.6). It is reachable only while
   STATUS.BUSY is 0. An access while BUSY is 1 is answered with SLVERR, writes nothing and
   reads 0.
@@ -168,9 +176,10 @@ The outcome where two requests can meet on one register, memory or link is given
  engine reset during a bus access            the access completes normally
  engine reset with a result beat waiting     the beat is kept until accepted, then a
                                              closing beat ends the open packet
- engine reset during input                   the loading job is lost, ``tready`` is low
-                                             during the reset, and the next beat starts a
-                                             new job
+ engine reset during input                   the loading job and every beat not yet taken
+                                             by the window unit are lost, ``tready`` is
+                                             low during the reset, and the next beat
+                                             starts a new job
  framing error                               specification, section 2.5
  write and read waiting together             the write is served first
  event and W1C of the same bit               the bit stays set

@@ -101,8 +101,8 @@ In an unsplit window the sorted address equals the raster slot.
 2.5 Framing check
 -----------------
 
-The window unit checks every accepted beat. Beat ``n`` of a job (``n`` from 0 to 191)
-must have
+The window unit checks every accepted beat, except beats that an engine reset discards
+(section 5.3). Beat ``n`` of a job (``n`` from 0 to 191) must have
 
 * kind Q for ``n`` 0 to 63, K for 64 to 127 and V for 128 to 191 (kind code 3 is never
   valid);
@@ -111,8 +111,10 @@ must have
 * slot ``n mod 64``;
 * ``tlast`` equal to 1 exactly when ``n = 191``.
 
-Beat 0 must have kind Q and slot 0. When a beat fails any of these, the job is discarded,
-the error event of section 6.3 is raised, and the link is resynchronized as follows.
+Beat 0 must have kind Q and slot 0. When a beat fails any of these, the job is discarded
+and the FRAME_ERROR event (interface document, section 5) is raised. The event is raised
+when the window unit takes the failing beat, which waits in the input buffer while the
+macro that it needs is owned by a job. The link is then resynchronized as follows.
 
 * When the failing beat carries ``tlast``, the discarded job ends with it, and the next
   beat starts a new job.
@@ -146,7 +148,8 @@ so job ``w`` of a stream sits in bank ``w mod 2``.
 Each token macro is owned either by the loader or by a job.
 
 * The loader may write a macro only while it is free. A beat that needs a macro that a
-  job still owns is held off with ``tready`` low.
+  job still owns waits in the input buffer, which holds two beats, and ``tready`` is low
+  while the buffer is full.
 * When beat 191 passes the framing check, the job is complete. Its three macros become
   owned by the job, and the job is queued for the engine.
 * The Q and K macros are released after the job's last QK phase. The V macro is
@@ -303,11 +306,13 @@ the requirement, which scales 6,400 cycles at 6 columns by ``6 / NCOLS``.
  8        4,096          4,800          4,160
 =======  =============  =============  ==============
 
-The interval between result ``tlast`` beats of jobs streamed back to back is the array
-cycles plus ``8 * EXP_DEPTH`` cycles, because each change from a PV phase to a QK phase
-waits for the probability pipeline to drain and no other phase change costs a cycle.
-With ``EXP_DEPTH`` = 8 this gives the last column, which the testbench's workload run
-measures at the built column count. Only a job that starts alone has a Q reload wait.
+The interval between result ``tlast`` beats of unmasked jobs streamed back to back is the
+array cycles plus ``8 * EXP_DEPTH`` cycles, because each change from a PV phase to a QK
+phase waits for the probability pipeline to drain and no other phase change costs a
+cycle. With ``EXP_DEPTH`` = 8 this gives the last column, which the testbench's workload
+run measures at the built column count. Only a job that starts alone has a Q reload
+wait. Jobs with smaller regions need fewer array cycles, and at high column counts can
+wait for their reciprocals (interlock 1 of section 3.3).
 
 4. Numerics
 ===========
@@ -412,19 +417,22 @@ Every path between the two domains is a single-cycle path of ``clk_core``, becau
 5.2 Reset
 ---------
 
-``rst_n`` is active low and synchronous to ``clk_core``. It is registered once at the
-edge and resets both domains. While it is low, the phase register is held at 1 and
-``clk_ctrl`` follows ``clk_core``, so the control domain sees clock edges during reset.
+``rst_n`` is active low and synchronous to ``clk_core``, and it resets both domains. It
+is registered into the reset register at every ``clk_core`` edge. At the same edge the
+phase register is set to 1 when ``rst_n`` is sampled low or the reset register is set,
+so ``clk_ctrl`` follows ``clk_core`` from the edge after the first low sample, whatever
+its phase was. The control domain therefore sees clock edges during reset, and a pulse
+of any length, one edge included, resets it.
 
 Let E0 be the first ``clk_core`` rising edge at which ``rst_n`` is sampled high. Then
 
 * ``clk_ctrl`` and ``clk_ctrl_out`` rise at E0 and E0+1, and after that at E0+3, E0+5
   and every second edge;
-* the control domain leaves reset at E0+1. The register bus first samples a request at
-  E0+3, the first ``clk_ctrl`` edge after it, and raises its ready there, so the first
-  handshake completes at E0+5;
-* the core domain leaves reset within 2 cycles after E0, and ``s_axis_tok_tready`` rises
-  within 4 cycles after E0.
+* the last reset edge of the control domain is E0+1, for a pulse of any length on either
+  phase. The register bus first samples a request at E0+3, the first ``clk_ctrl`` edge
+  after it, and raises its ready there, so the first handshake completes at E0+5;
+* the last reset edge of the core domain is E0, and the token link can accept its first
+  beat at E0+2.
 
 All registers use synchronous reset. Datapath registers have none.
 
@@ -436,15 +444,22 @@ keeps every register of the bus, the parameter sets and the bias table. The bit 
 1 until the reset has ended. An engine reset
 
 * discards every job that is loading, queued or being computed;
-* holds ``s_axis_tok_tready`` low until it ends, after which the next beat must be beat
-  0 of a new job;
+* discards, without a check and without an event, every beat that the port has accepted
+  and the window unit has not yet taken, including one accepted at the first
+  ``clk_core`` edge after the write's handshake, while beats that the window unit took
+  before keep their events;
+* keeps ``s_axis_tok_tready`` low at the second to sixth ``clk_core`` edges after the
+  write's handshake and high again at the seventh, and the next beat must then be beat 0
+  of a new job;
 * keeps a result beat that the output link already offers until it is accepted, and
   then, when the link is inside a packet, sends one closing beat with ``tlast`` set,
   zero data and the abort status in ``tuser`` (interface document, section 3);
 * completes a register or bias table access in progress, because the bus logic runs on
   ``clk_ctrl`` and is not reset.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. An engine reset request
+is not taken while the control domain is in reset, so an engine reset write cut short by
+``rst_n`` is lost with the reset.
 
 5.4 Events between the domains
 ------------------------------
@@ -459,7 +474,9 @@ acts once in the core domain, on its first core edge.
 
 Every flop is a scan flop, in about 16 chains stitched by placement. In mode ``shift``
 (``test_mode`` and ``scan_en`` high) every flop shifts on ``clk_core`` at up to 100 MHz,
-and the control clock gate passes every edge.
+and the control clock gate passes every edge. The assertions of the RTL are off while
+``test_mode`` or ``scan_en`` is high, while ``rst_n`` is low and while either domain is in
+reset.
 
 Every register group with an enable sits behind a clock gate wrapper whose test enable
 is ``scan_en | test_mode``. A group with a reset has its gate opened during reset. At
@@ -467,13 +484,14 @@ least 90% of the flops are gated.
 
 A clock gate is clocked ahead of the registers that the port budgets count from, so an
 enable that depends on an input port has less of the period than a register behind the
-same port. From release 1.1 the output skid buffer's head and spare gates open on
-register outputs only (the spare entry is empty or the head is full, and the token
-buffer drains or a packet is closing), and ``m_axis_res_tready`` acts in the head
-register's data path. A spare entry written in a cycle in which the head beat is taken
-is never read. The ports see no change. The token link's ``tvalid`` and the register
-bus still reach the enables of the window unit and the register file, which have 376 ps
-and 1,035 ps of input budget.
+same port. The output skid buffer's head and spare gates therefore open on register
+outputs only. The head gate is open while the spare entry is full, while the token buffer
+holds a finished row tile and while a closing beat is pending. The spare gate is open in
+the last two cases when the head is full and the spare entry is empty.
+``m_axis_res_tready`` acts in the head register's data path, and a spare entry written
+in a cycle in which the head beat is taken is never read. The token link's ``tvalid``
+and the register bus reach the enables of the window unit and the register file, which
+have 376 ps and 1,035 ps of input budget.
 
 7. Memories
 ===========
@@ -527,11 +545,14 @@ wide against the 0.64 um limit of M6. The mesh feeds each M5 strap every 10.8 um
 21.6 um (flow run 07) the thin M5 runs took most of a 3.39% drop. Over the SRAMs, M5
 straps every 5.4 um join their M4 supply bars to the M6 straps.
 
-The RTL is frozen as of commit 7407b61. Its scan-mapped synthesis at ``NCOLS`` = 4
-(flow run 04, unchanged in later runs) gives 14,609 um2 of cells. With the macros this
-sets a core of 274.59 by 183.06 um and a die of 281.07 by 187.38 um, with margins of
-3.24 um at the sides and 2.16 um at the top and bottom. This outline is final. A later
-RTL change needs a reason from a report, a review or a failing test.
+The outline was set at RTL freeze (commit 7407b61), whose scan-mapped synthesis at
+``NCOLS`` = 4 gave 14,609 um2 of cells (flow run 04). With the macros this sets a core of
+274.59 by 183.06 um (339 row pairs) and a die of 281.07 by 187.38 um, with margins of
+3.24 um at the sides and 2.16 um at the top and bottom. This outline is final, and the
+block setup gives it as a fixed size. The delivered RTL, with the reset of section 5.2
+and the clock gate enables of section 6, synthesizes to 14,658 um2 of cells, a starting
+utilization of 54.0%. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 9. Size
 =======
