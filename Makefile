@@ -33,15 +33,17 @@ define stage
 endef
 
 .PHONY: grid-drc all synth synth-repeat floorplan slices global place cts groute route eco final ci-flow checks early image clock-check slices-file clean FORCE \
-        cases model-test function test ci signoff record
+        cases model-test function test ci signoff final-checks record release
 
 all: place
 
 # ============================================================================
 # Synthesis
 # ============================================================================
+# The design file gives synthesis only its file list, which the stamp holds by
+# name, so the bench's entries in it do not start a new layout.
 PLATFORM_TCL := flow/lib/platform.tcl
-SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) flow/lib/synth.tcl $(PLATFORM_TCL) $(BLOCK_SETUP)
+SYNTH_INPUTS := $(RTL_FILES) flow/lib/synth.tcl $(PLATFORM_TCL) $(BLOCK_SETUP)
 SYNTH_LIBS    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)
 
 synth: $(BUILD)/1_synth.v
@@ -234,9 +236,6 @@ clock-check: $(BUILD)/$(CLOCK_STAGE).odb
 
 ci-flow: global checks early synth-repeat
 
-# Result ready ECO on the final block
-include eco/eco.mk
-
 # ============================================================================
 # Verification
 # ============================================================================
@@ -264,29 +263,37 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(FUNCTION_OUT)
 
-# Sign-off of the released block and of its ECO: the flow to GDS, the ECO on
-# its final database, then the sign-off command on both configurations beside
-# the own checks and the views of the ECO's database (SIGNOFF_FLAGS=--record
+# Sign-off of the block: the flow to GDS, then the sign-off command beside the
+# own checks and the hand-off views of the final database (SIGNOFF_FLAGS=--record
 # keeps the figures). Every part runs, and the target fails after the last.
 SIGNOFF_FLAGS ?=
-FROZEN_CORES  ?= $(SIGNOFF_CORES)
 
-signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/7_final.gds $(ECO_BUILD)/1_synth.v
+signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & frozen=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory eco-checks > $(ECO_BUILD)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory eco-views > $(ECO_BUILD)/views.log 2>&1 & views=$$!; \
-	wait $$frozen || status=1; tail -n 60 $(BUILD)/signoff.log; \
-	wait $$eco || status=1; tail -n 60 $(ECO_BUILD)/signoff.log; \
-	wait $$own || status=1; cat $(ECO_BUILD)/own_checks.log; \
-	wait $$views || status=1; tail -n 40 $(ECO_BUILD)/views.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & block=$$!; \
+	$(MAKE) --no-print-directory final-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory views > $(BUILD)/views.log 2>&1 & views=$$!; \
+	wait $$block || status=1; tail -n 60 $(BUILD)/signoff.log; \
+	wait $$own || status=1; cat $(BUILD)/own_checks.log; \
+	wait $$views || status=1; tail -n 40 $(BUILD)/views.log; \
 	exit $$status
 
-record: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record
+# Own checks of the final products, with the input paths to clock-gate enables
+final-checks: $(BUILD)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-final || status=1; \
+	echo "== gate-enables"; \
+	$(MAKE) --no-print-directory gate-enables || status=1; \
+	exit $$status
 
-test: model-test function function-eco
+# --release and --record cannot go together, so each has a target of its own.
+record: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/$(DESIGN).record
+
+release: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/$(DESIGN).release
+
+test: model-test function
 
 ci:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target NUM_THREADS=$(CI_FLOW_THREADS) \

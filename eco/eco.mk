@@ -6,7 +6,7 @@ ECO_BUILD      := $(BUILD)/eco
 ECO_PATCH      := eco/ready_gate.patch
 ECO_DESIGN     := $(ECO_BUILD)/design.json
 ECO_RTL_FILES   = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
-ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
+ECO_CONFIG     := eco/$(DESIGN)_eco.toml
 
 .PHONY: eco-rtl eco-synth eco-place eco-route eco-final eco-views eco-checks eco-routes function-eco release record-eco
 
