@@ -55,7 +55,9 @@
       "+test=registers",
       "+test=params",
       "+test=resets",
-      "+test=numerics"
+      "+test=numerics",
+      "+test=short_resets",
+      "+test=scan_exit"
     ]
   },
   "spec": "doc/specification.rst",

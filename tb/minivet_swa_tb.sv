@@ -579,11 +579,13 @@ module minivet_swa_tb;
   // ---------------------------------------------------------------------------
 
   // One process runs every access, so that the protocol code exists once;
-  // test threads post a request and wait until it has been served.
+  // test threads post a request and wait until it has been served. A held
+  // access ends once its response is offered and leaves it waiting for ready.
   localparam int BUS_WRITE      = 0;
   localparam int BUS_READ       = 1;
   localparam int BUS_WRITE_READ = 2;
   localparam int BUS_READ_HELD  = 3;
+  localparam int BUS_WRITE_HELD = 4;
 
   bit          bus_locked         = 0;
   int          bus_requests       = 0;
@@ -598,6 +600,10 @@ module minivet_swa_tb;
   longint      bus_write_edge     = 0;
   longint      bus_read_edge      = 0;
   int          response_delay_max = 1;
+
+  // An abort ends the access in progress without its response, and applies
+  // to that access alone.
+  bit          bus_abort          = 0;
 
   initial begin : bus_master
     bit write_wanted;
@@ -620,9 +626,9 @@ module minivet_swa_tb;
     forever begin
       wait (bus_requests != bus_served);
       write_wanted      = bus_kind != BUS_READ && bus_kind != BUS_READ_HELD;
-      read_wanted       = bus_kind != BUS_WRITE;
+      read_wanted       = bus_kind != BUS_WRITE && bus_kind != BUS_WRITE_HELD;
       together          = bus_kind == BUS_WRITE_READ;
-      held              = bus_kind == BUS_READ_HELD;
+      held              = bus_kind == BUS_READ_HELD || bus_kind == BUS_WRITE_HELD;
       address_done      = !write_wanted;
       data_done         = !write_wanted;
       write_done        = !write_wanted;
@@ -647,14 +653,16 @@ module minivet_swa_tb;
       axil_bready = together;
       axil_rready = together;
 
-      while (!(write_done && read_done) && waited < BUS_TIMEOUT) begin
+      while (!(write_done && read_done) && waited < BUS_TIMEOUT && !bus_abort) begin
         @(posedge clk_ctrl_out);
         waited              = waited + 1;
         take_address        = axil_awvalid && seen_awready === 1'b1;
         take_data           = axil_wvalid && seen_wready === 1'b1;
         take_read_address   = axil_arvalid && seen_arready === 1'b1;
-        take_write_response = axil_bready && seen_bvalid === 1'b1;
-        take_read_response  = (axil_rready || held) && read_address_done && seen_rvalid === 1'b1;
+        take_write_response = (axil_bready || held) && address_done && data_done && !write_done
+                              && seen_bvalid === 1'b1;
+        take_read_response  = (axil_rready || held) && read_address_done && !read_done
+                              && seen_rvalid === 1'b1;
         if (take_address)
           bus_write_edge = cycle;
         if (take_read_address)
@@ -688,7 +696,7 @@ module minivet_swa_tb;
         end
 
         // Readies after the address phase and a random delay
-        if (address_done && data_done && !write_done && !axil_bready) begin
+        if (address_done && data_done && !write_done && !axil_bready && !held) begin
           if (delay_left > 0)
             delay_left = delay_left - 1;
           else
@@ -702,7 +710,7 @@ module minivet_swa_tb;
         end
       end
 
-      if (!(write_done && read_done))
+      if (!(write_done && read_done) && !bus_abort)
         fail($sformatf("register access of kind %0d to 0x%03h not completed", bus_kind,
                        bus_address));
       axil_awvalid = 1'b0;
@@ -710,6 +718,7 @@ module minivet_swa_tb;
       axil_arvalid = 1'b0;
       axil_bready  = 1'b0;
       axil_rready  = 1'b0;
+      bus_abort    = 0;
       bus_served   = bus_served + 1;
     end
   end
@@ -1895,6 +1904,373 @@ module minivet_swa_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run short_resets: short and long rst_n pulses on both clk_ctrl phases
+  // ---------------------------------------------------------------------------
+
+  localparam int PULSE_EDGES   = 32;
+  localparam int PULSE_OUTPUTS = 11;
+
+  // Edges are counted from the first at which rst_n is sampled low, as edge 1.
+  // pulse_ctrl[k] tells whether clk_ctrl_out rose at edge k, and pulse_outputs[k]
+  // holds the outputs as a neighbour samples them at edge k.
+  logic [PULSE_OUTPUTS-1:0] pulse_outputs [PULSE_EDGES];
+  bit                       pulse_ctrl    [PULSE_EDGES];
+
+  function automatic string pulse_output_name(input int i);
+    case (i)
+      0:       return "s_axis_tok_tready";
+      1:       return "m_axis_res_tvalid";
+      2:       return "s_axil_awready";
+      3:       return "s_axil_wready";
+      4:       return "s_axil_bvalid";
+      5:       return "s_axil_arready";
+      6:       return "s_axil_rvalid";
+      7:       return "irq";
+      8:       return "s_axil_rdata";
+      9:       return "s_axil_bresp";
+      default: return "s_axil_rresp";
+    endcase
+  endfunction
+
+  // First edge from which an output is low, and the last edge after E0 up to
+  // which it must stay low. The first read after E0 is sampled with arready at
+  // E0+4 and rvalid at E0+6. The documents give no value for rdata, bresp and
+  // rresp while no response is offered, so those are measured only.
+  function automatic int pulse_low_first(input int i);
+    case (i)
+      0, 1:     return 2;
+      8, 9, 10: return -1;
+      default:  return 3;
+    endcase
+  endfunction
+
+  function automatic int pulse_low_until(input int i);
+    case (i)
+      0:        return 1;
+      5:        return 3;
+      6:        return 5;
+      default:  return 12;
+    endcase
+  endfunction
+
+  task automatic sample_pulse_edges();
+    for (int k = 0; k < PULSE_EDGES - 1; k++) begin
+      if (k > 0) begin
+        @(posedge clk_core);
+        #(period_ns / 8.0);
+      end
+      pulse_ctrl[k]        = clk_ctrl_out === 1'b1;
+      pulse_outputs[k + 1] = {axil_rresp != 2'b00, axil_bresp != 2'b00, axil_rdata != 32'h0, irq,
+                              axil_rvalid, axil_arready, axil_bvalid, axil_wready, axil_awready,
+                              res_tvalid, tok_tready};
+    end
+  endtask
+
+  function automatic string relative_edge(input string base, input int offset);
+    if (offset == 0)
+      return base;
+    return $sformatf("%s%s%0d", base, offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  // First edge from which an output stays low up to the last edge given.
+  function automatic string low_from(input int i, input int last);
+    int first;
+    first = last + 1;
+    while (first > 1 && pulse_outputs[first - 1][i] === 1'b0)
+      first = first - 1;
+    if (first == 1)
+      return "before";
+    if (first > last)
+      return "never";
+    return $sformatf("%0d", first);
+  endfunction
+
+  // Pulls rst_n low for length edges from the next edge and releases it through
+  // the common first accesses. An access still in progress is aborted.
+  task automatic short_pulse(input int length, input bit ctrl_phase, input string what);
+    int    e0;
+    int    first_high;
+    bit    failed;
+    string line;
+
+    fork
+      sample_pulse_edges();
+      begin
+        rst_n = 1'b0;
+        if (bus_requests != bus_served)
+          bus_abort = 1;
+        repeat (length - 1) next_cycle();
+        first_accesses_after_reset(what);
+      end
+
+      // A result beat can still be taken at edge 1
+      begin
+        next_cycle();
+        flush_expected();
+      end
+    join
+    e0 = length + 1;
+
+    // Phase of the first low edge
+    if (pulse_ctrl[1] != ctrl_phase)
+      fail($sformatf("%s: edge 1 is%s a clk_ctrl edge", what, ctrl_phase ? " not" : ""));
+
+    // clk_ctrl_out at every edge from edge 2 to E0+1, then at E0+3
+    failed = 0;
+    for (int k = 2; k <= e0 + 1 && !failed; k++)
+      if (!pulse_ctrl[k]) begin
+        fail($sformatf("%s: clk_ctrl_out does not rise at edge %0d (%s)", what, k,
+                       relative_edge("E0", k - e0)));
+        failed = 1;
+      end
+    if (pulse_ctrl[e0 + 2] || !pulse_ctrl[e0 + 3])
+      fail($sformatf("%s: clk_ctrl_out at E0+2 and E0+3 is %0d %0d, expected 0 1", what,
+                     pulse_ctrl[e0 + 2], pulse_ctrl[e0 + 3]));
+
+    // Outputs low in reset
+    for (int i = 0; i < PULSE_OUTPUTS; i++) begin
+      failed = 0;
+      if (pulse_low_first(i) > 0)
+        for (int k = pulse_low_first(i); k <= e0 + pulse_low_until(i) && !failed; k++)
+          if (pulse_outputs[k][i] !== 1'b0) begin
+            fail($sformatf("%s: %s is %b at edge %0d (%s), expected low from edge %0d to E0+%0d",
+                           what, pulse_output_name(i), pulse_outputs[k][i], k,
+                           relative_edge("E0", k - e0), pulse_low_first(i), pulse_low_until(i)));
+            failed = 1;
+          end
+    end
+
+    // Token ready high again at E0+2 and not dropped by an engine reset
+    first_high = -1;
+    for (int k = e0; k < PULSE_EDGES && first_high < 0; k++)
+      if (pulse_outputs[k][0] === 1'b1)
+        first_high = k;
+    if (first_high < 0 || first_high > e0 + 2) begin
+      fail($sformatf("%s: s_axis_tok_tready first high at %s, expected E0+2", what,
+                     relative_edge("E0", first_high < 0 ? PULSE_EDGES - e0 : first_high - e0)));
+    end else begin
+      failed = 0;
+      for (int k = first_high; k < PULSE_EDGES && !failed; k++)
+        if (pulse_outputs[k][0] !== 1'b1) begin
+          fail($sformatf("%s: s_axis_tok_tready low again at %s", what,
+                         relative_edge("E0", k - e0)));
+          failed = 1;
+        end
+    end
+
+    // Measured edges
+    line = $sformatf("%s: E0 is edge %0d, clk_ctrl_out rises at edges", what, e0);
+    for (int k = 1; k <= e0 + 3; k++)
+      if (pulse_ctrl[k])
+        line = {line, $sformatf(" %0d", k)};
+    line = {line, ", low from edge:"};
+    for (int i = 0; i < PULSE_OUTPUTS; i++)
+      line = {line, $sformatf(" %s %s", pulse_output_name(i),
+                              low_from(i, i == 0 ? e0 + 1 : e0 + 3))};
+    if (first_high >= 0)
+      line = {line, $sformatf(", s_axis_tok_tready high again at %s",
+                              relative_edge("E0", first_high - e0))};
+    $display("%s", line);
+  endtask
+
+  // Offers a held register access at a clk_ctrl edge and pulls rst_n low so
+  // that the first low edge comes offset edges after the edge at which the
+  // access is taken. At offsets -2 and -1 the ready is high at the pulse.
+  task automatic reset_during_access(input int kind, input logic [11:0] address,
+                                     input logic [31:0] data, input int offset,
+                                     input int length, input string what);
+    longint start;
+
+    next_ctrl_cycle();
+    start = cycle;
+    fork
+      bus_access(kind, address, data, 4'hF);
+      begin
+        repeat (2) next_cycle();
+        if ((kind == BUS_READ_HELD ? axil_arready : axil_awready) !== 1'b1)
+          fail($sformatf("%s: ready not raised at core cycle %0d", what, start + 2));
+      end
+      begin
+        repeat (3 + offset) next_cycle();
+        short_pulse(length, offset % 2 == 0, what);
+      end
+    join
+  endtask
+
+  // Parameters, interrupt state and optionally a waiting result beat, all
+  // away from their reset values.
+  task automatic leave_reset_values(input bit result_waiting);
+    if (result_waiting) begin
+      hold_results();
+      send_correct_job();
+      repeat (2) next_cycle();
+      while (seen_res_tvalid !== 1'b1)
+        next_cycle();
+    end
+    write_register(REG_MODE, 32'h0013_1F01);
+    write_register(REG_SCORE_SCALE, 32'h001A_BCDE);
+    write_register(REG_OUT_SCALE, 32'h000F_1234);
+    write_register(REG_CTRL, 32'h2);
+    write_register(REG_IRQ_ENABLE, 32'h7);
+    push_beat(framing_error_beat());
+    wait_input_idle();
+    poll_register(REG_IRQ_STATUS, 32'h3, 32'h3, 200, "FRAME_ERROR and JOB_DONE before rst_n");
+    expect_irq(1, "irq before rst_n");
+  endtask
+
+  // Register and active parameter values after rst_n, then a job. A Q beat at
+  // row 12 and column 12 starts a job under the values written before the
+  // pulse, and is outside the map under the reset values.
+  task automatic check_after_pulse(input string what);
+    line_t beat;
+
+    expect_register(REG_CTRL, 32'h0, {what, ": CTRL after rst_n"});
+    expect_register(REG_STATUS, 32'h0, {what, ": STATUS after rst_n"});
+    expect_register(REG_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE after rst_n"});
+    expect_register(REG_MODE, 32'h0, {what, ": MODE after rst_n"});
+    expect_register(REG_OUT_SCALE, 32'h1, {what, ": OUT_SCALE after rst_n"});
+    if (seen_irq !== 1'b0)
+      fail($sformatf("%s: irq high after rst_n", what));
+
+    // Active set
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    beat          = '0;
+    beat[275:268] = 8'd12;
+    beat[267:260] = 8'd12;
+    push_beat(beat);
+    wait_input_idle();
+    check_frame_error(1, {what, ": active MODE after rst_n"});
+    push_beat(framing_error_beat());
+    wait_input_idle();
+    expect_not_dropping(what);
+    clear_irq_status();
+
+    apply_config(0, 1);
+    send_correct_job();
+    wait_results(job_budget(), {what, ": job after rst_n"});
+  endtask
+
+  function automatic string pulse_name(input int length, input int offset, input string access);
+    string phase;
+    string timing;
+    if (offset >= 0)
+      timing = $sformatf("taken %0d edges before", offset);
+    else
+      timing = $sformatf("ready raised %0d edges before", offset + 2);
+    if (offset % 2 == 0)
+      phase = "a clk_ctrl edge";
+    else
+      phase = "between clk_ctrl edges";
+    return $sformatf("rst_n low %0d edges from %s, %s %s edge 1", length, phase, access, timing);
+  endfunction
+
+  task automatic run_short_resets();
+    int    lengths [4]      = '{1, 2, 3, 12};
+    int    read_offsets [4] = '{-2, -1, 4, 5};
+    string what;
+
+    start_case("shifted", 0);
+    choose_cheap_jobs();
+    send_correct_job();
+    wait_results(job_budget(), "job before the pulses");
+
+    foreach (lengths[n]) begin
+      // Write response waiting
+      for (int offset = 4; offset <= 5; offset++) begin
+        what = pulse_name(lengths[n], offset, "MODE write with its response waiting,");
+        leave_reset_values(0);
+        reset_during_access(BUS_WRITE_HELD, REG_MODE, 32'h0001_0A01, offset, lengths[n], what);
+        check_after_pulse(what);
+      end
+
+      // Read in flight or its response waiting, with a result beat waiting
+      foreach (read_offsets[i]) begin
+        what = pulse_name(lengths[n], read_offsets[i], "result waiting, read");
+        leave_reset_values(1);
+        reset_during_access(BUS_READ_HELD, REG_OUT_SCALE, 32'h0, read_offsets[i], lengths[n], what);
+        check_after_pulse(what);
+      end
+
+      // ENGINE_RESET with its ready high at the pulse, or taken up to 6 edges before
+      for (int offset = -2; offset <= 6; offset++) begin
+        what = pulse_name(lengths[n], offset, "ENGINE_RESET write");
+        leave_reset_values(0);
+        reset_during_access(BUS_WRITE_HELD, REG_CTRL, 32'h1, offset, lengths[n], what);
+        check_after_pulse(what);
+      end
+    end
+    end_of_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run scan_exit: scan shift with rst_n low, then rst_n and a job
+  // ---------------------------------------------------------------------------
+
+  localparam int SCAN_PATTERNS = 8;
+  localparam int SCAN_CYCLES   = 200;
+
+  // Shifts random data with rst_n low, leaves shift and keeps rst_n low for
+  // low_edges more edges. The RTL has no chains, so random token data is
+  // offered as well, and the input registers take it while their gates are open.
+  task automatic scan_shift_in_reset(input int low_edges, input string what);
+    checks_enabled = 0;
+    test_mode      = 1'b1;
+    scan_en        = 1'b1;
+    for (int i = 0; i < SCAN_CYCLES; i++) begin
+      scan_in = 16'(random_word());
+      for (int w = 0; w < 8; w++)
+        tok_tdata[32*w +: 32] = random_word();
+      tok_tuser = 20'(random_word());
+      tok_tlast = random_word() % 2 == 0;
+      next_cycle();
+    end
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    tok_tdata = '0;
+    tok_tuser = '0;
+    tok_tlast = 1'b0;
+    repeat (2) next_cycle();
+    checks_enabled = 1;
+    repeat (low_edges - 3) next_cycle();
+    first_accesses_after_reset(what);
+  endtask
+
+  task automatic run_scan_exit();
+    string what;
+
+    start_case("shifted", 0);
+    choose_cheap_jobs();
+    for (int pattern = 0; pattern < SCAN_PATTERNS; pattern++) begin
+      what = $sformatf("scan pattern %0d", pattern);
+
+      // rst_n while a job computes
+      if (pattern % 3 == 2) begin
+        send_correct_job();
+        wait_input_idle();
+        repeat (random_range(50, 1500)) next_cycle();
+        what = {what, " after rst_n in mid-job"};
+      end else if (pattern > 0) begin
+        what = {what, " after a job"};
+      end
+      note(what);
+
+      // A result beat can still be taken at the first low edge
+      rst_n = 1'b0;
+      next_cycle();
+      flush_expected();
+      repeat (random_range(0, 3)) next_cycle();
+      scan_shift_in_reset(random_range(3, 6), what);
+      read_id();
+      apply_config(0, 1);
+      write_bias_table();
+      send_correct_job();
+      wait_results(job_budget(), {what, ": job after scan shift and rst_n"});
+    end
+    end_of_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run numerics: directed rounding and saturation cases
   // ---------------------------------------------------------------------------
 
@@ -1959,6 +2335,12 @@ module minivet_swa_tb;
     end else if (test_name == "numerics") begin
       watchdog_cycles = 150000;
       run_numerics();
+    end else if (test_name == "short_resets") begin
+      watchdog_cycles = 600000;
+      run_short_resets();
+    end else if (test_name == "scan_exit") begin
+      watchdog_cycles = 150000;
+      run_scan_exit();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
