@@ -293,7 +293,7 @@ record: $(BUILD)/6_final.gds
 release: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/$(DESIGN).release
 
-test: model-test function
+test: model-test function scan-exit
 
 ci:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target NUM_THREADS=$(CI_FLOW_THREADS) \

@@ -7,7 +7,7 @@ COVERAGE_NET  ?= $(BUILD)/1_synth.v
 SLVT_DB       ?= $(BUILD)/3_place.odb
 SCAN_DB       ?= $(BUILD)/3_place.odb
 
-.PHONY: four-state gate-coverage slvt scan-shift own-checks
+.PHONY: four-state gate-coverage slvt scan-shift own-checks scan-exit
 
 four-state:
 	$(PYTHON) scripts/four_state_sim.py --work $(CHECKS_DIR)/four_state
@@ -135,3 +135,7 @@ gate-enables:
 	  grep -v '^\[WARNING' $(FINAL_CHECKS_DIR)/gate_enables_$$corner.log; \
 	done; \
 	exit $$status
+
+# The bench's scan_exit run with scan data in the registers at shift exit
+scan-exit:
+	$(PYTHON) scripts/scan_exit_sim.py --work $(CHECKS_DIR)/scan_exit

@@ -331,7 +331,8 @@ module minivet_swa_tb;
           fail("clk_ctrl_out does not rise at E0");
         phase_known  = 1;
         phase_origin = edge_index;
-      end else if (!history[0] && !history[1]) begin
+      end else if (!history[0] && !history[1] && !scan_history[0]) begin
+        // The phase register still holds scan data at the first edge after shift
         if (!pulse)
           fail($sformatf("clk_ctrl_out missed core edge %0d in reset", edge_index));
       end else if (phase_known && reset_edge && !scan_edge) begin
@@ -2209,9 +2210,12 @@ module minivet_swa_tb;
   localparam int SCAN_PATTERNS = 8;
   localparam int SCAN_CYCLES   = 200;
 
-  // Shifts random data with rst_n low, leaves shift and keeps rst_n low for
-  // low_edges more edges. The RTL has no chains, so random token data is
-  // offered as well, and the input registers take it while their gates are open.
+  // The RTL has no scan chains, so random token data is offered during shift,
+  // which the input registers take while their gates are open, and the reset
+  // registers stay set. The scan-exit check binds a model to this event that
+  // loads the registers with data as a shift leaves them.
+  event scan_exit_event;
+
   task automatic scan_shift_in_reset(input int low_edges, input string what);
     checks_enabled = 0;
     test_mode      = 1'b1;
@@ -2224,6 +2228,7 @@ module minivet_swa_tb;
       tok_tlast = random_word() % 2 == 0;
       next_cycle();
     end
+    -> scan_exit_event;
     test_mode = 1'b0;
     scan_en   = 1'b0;
     scan_in   = '0;
