@@ -159,7 +159,9 @@ accepts a transfer while the logic behind it is in reset.
                                                                  status 1 in ``tuser``)
  ``s_axil_awready``,        low from edge 3, an access in        unchanged, an access in progress
  ``wready``, ``arready``,   progress is lost                     completes
- ``bvalid``, ``rvalid``
+ ``bvalid``, ``rvalid``,
+ ``rdata``, ``bresp``,
+ ``rresp``
  ``irq``                    low from edge 3, the enables and     kept, ABORTED is raised when a closing
                             status clear                         beat is accepted
  ``clk_ctrl_out``           rises at every edge from edge 2 to   unchanged

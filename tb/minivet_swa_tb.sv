@@ -1935,12 +1935,10 @@ module minivet_swa_tb;
 
   // First edge from which an output is low, and the last edge after E0 up to
   // which it must stay low. The first read after E0 is sampled with arready at
-  // E0+4 and rvalid at E0+6. The documents give no value for rdata, bresp and
-  // rresp while no response is offered, so those are measured only.
+  // E0+4 and rvalid and rdata at E0+6.
   function automatic int pulse_low_first(input int i);
     case (i)
       0, 1:     return 2;
-      8, 9, 10: return -1;
       default:  return 3;
     endcase
   endfunction
@@ -1949,7 +1947,7 @@ module minivet_swa_tb;
     case (i)
       0:        return 1;
       5:        return 3;
-      6:        return 5;
+      6, 8:     return 5;
       default:  return 12;
     endcase
   endfunction
@@ -2189,6 +2187,20 @@ module minivet_swa_tb;
         what = pulse_name(lengths[n], read_offsets[i], "result waiting, read");
         leave_reset_values(1);
         reset_during_access(BUS_READ_HELD, REG_OUT_SCALE, 32'h0, read_offsets[i], lengths[n], what);
+        check_after_pulse(what);
+      end
+
+      // Bias SLVERR waiting while busy
+      for (int offset = 4; offset <= 5; offset++) begin
+        what = pulse_name(lengths[n], offset, "result waiting, bias write with its SLVERR waiting,");
+        leave_reset_values(1);
+        reset_during_access(BUS_WRITE_HELD, REG_BIAS + 12'h20, 32'h7F80_7F80, offset, lengths[n],
+                            what);
+        check_after_pulse(what);
+
+        what = pulse_name(lengths[n], offset, "result waiting, bias read with its SLVERR waiting,");
+        leave_reset_values(1);
+        reset_during_access(BUS_READ_HELD, REG_BIAS + 12'h20, 32'h0, offset, lengths[n], what);
         check_after_pulse(what);
       end
 
