@@ -166,7 +166,8 @@ The test command is
     make ci
 
 which runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through global placement followed by the floorplan and slice checks and
+the bench's scan exit run with scan data in the registers (`make scan-exit`), the flow
+through global placement followed by the floorplan and slice checks and
 `signoff run --early` on the placed database, and a second synthesis run that must
 repeat the first byte for byte.
 
@@ -187,18 +188,17 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make test` | model tests and the function checks only |
+| `make test` | model tests, the function checks and the scan exit check only |
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the model |
-| `make synth`, `floorplan`, `slices`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages, each redone only when the content of its inputs changes; `final` writes `6_final.odb`, its netlist, SPEF and GDS |
-| `make signoff` | the whole flow to GDS and the result ready ECO on its final database, then `signoff run` on both configurations (`signoff/minivet_swa.toml`, `signoff/minivet_swa_eco.toml`) beside the own checks on the ECO's products and the ECO's hand-off views, each with its log in `build/` (`SIGNOFF_FLAGS=--record` keeps the figures in `runs/signoff.csv`) |
+| `make synth`, `floorplan`, `slices`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final` | flow stages, each redone only when the content of its inputs changes; `eco` is the closure ECO of the flow, and `final` writes `6_final.odb`, its netlist, SPEF and GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run` on `signoff/minivet_swa.toml` beside `make final-checks` and `make views`, each with its log in `build/` (`SIGNOFF_FLAGS=--record` keeps the figures in `runs/signoff.csv`) |
+| `make record`, `make release` | a sign-off run with `--record`, which rewrites the block's rows of `runs/signoff.csv`, or with `--release` (the two flags cannot go together) |
 | `make views` | the hand-off views of the final database (listed below) with their own check |
 | `make synth-repeat` | synthesis a second time into a folder of its own, compared byte for byte with the first |
 | `make grid-drc` | the supply grid of the floorplan stage against the kit's DRC deck |
-| `make record`, `make record-eco` | a sign-off run with `--record` of either configuration, which rewrites its rows of `runs/signoff.csv` |
-| `make release` | `signoff run --release` on the ECO configuration |
-| `make eco-rtl`, `eco-synth`, `eco-place`, `eco-route`, `eco-final` | the patched copy of the RTL and its synthesis; the ECO stage on `6_final.odb` in three steps (the change placed and globally routed, written as a database, DEF and guides; the touched nets routed in a scratch session from that DEF with every other net held; their wires built into the database, with the stage's timing); and the ECO's final products in `build/minivet_swa/eco` |
-| `make eco-checks`, `eco-views`, `function-eco` | the own checks and the views of the ECO's products, and the bench, coverage and mutants on the patched RTL |
+| `make final-checks` | `make own-checks-final`, then `make gate-enables` |
 | `make gate-enables` | every path from an input port to a clock-gate enable at SS, TT and FF; fails on one from `m_axis_res_tready` |
+| `make scan-exit` | the bench's `scan_exit` run with a bound model that loads scan data into the registers at shift exit, at four seeds |
 | `make own-checks-final` | utilization, SLVT share, insertion and skew, clock-gate coverage, slices and their timing, scan shift and four-state simulation on the final products |
 | `make checks CHECK_STAGE=3_place` | floorplan, scan and slice checks on a database |
 | `make clock-check CLOCK_STAGE=4_cts` | insertion and skew over every sink at SS and FF |
@@ -223,8 +223,8 @@ routing, and 37 minutes in run 13, 27 of them in the scratch session's routing.
 
 ## Hand-off views
 
-`make views` builds the views below from the final database into `build/minivet_swa/views/`,
-and `make eco-views` those of the ECO into `build/minivet_swa/eco/views/`. Each checks the
+`make views` builds the views below from the final database into `build/minivet_swa/views/`.
+It checks the
 timing models against the block's derated timing at each corner and reads each
 constraint view in a plain OpenSTA session, which must give the block's own slack at
 every port (`make views-check`). The models are written one corner a session, from
@@ -255,6 +255,6 @@ notes, section 10).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Tcl flow library and the block's setup, floorplan and slice files |
 | `scripts/` | own checks of what sign-off does not measure |
-| `signoff/` | sign-off configurations of the block and of its ECO, their shared part, locked limits and the pending list |
-| `eco/` | the result ready ECO: RTL patch, ECO stage script and its make rules |
+| `signoff/` | sign-off configuration of the block, its block part, locked limits and the pending list |
+| `eco/` | the result ready change as an ECO on release 1.0's database (runs 11 to 13): RTL patch, stage scripts, make rules and sign-off configuration, outside the build; they run at commit ec7d629 |
 | `runs/` | table of flow runs and a record of each run that decided something |
