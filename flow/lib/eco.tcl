@@ -74,6 +74,51 @@ foreach {layer adjustment} $route_adjustment {
 }
 global_route -start_incremental
 
+# The tree builder can leave a register on a branch net beside the leaf
+# buffers that it drives, a leaf level early: 21 ps under every other sink at
+# SS in run 14, which took the skew over 80 ps. Such a register is moved to
+# the nearest leaf buffer on the same net.
+set moved_sinks 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set leaves {}
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $leaf]
+      }
+    }
+    set leaf_net [[[lindex $nearest 1] getFirstOutput] getNet]
+    $sink disconnect
+    $sink connect $leaf_net
+    puts "eco: [[$sink getInst] getName] moved from [$net getName] to [$leaf_net getName]"
+    incr moved_sinks
+  }
+}
+puts "eco: $moved_sinks registers moved from branch nets to leaf buffers"
+
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -verbose
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
