@@ -16,15 +16,15 @@ in the *Minivet-SWA interface* document.
 The outline is fixed (specification, section 8). The die is 281.07 by 187.38 um and the
 core 274.59 by 183.06 um, with margins of 3.24 um at the sides and 2.16 um at the top and
 bottom. Signals are routed on M1 to M7, and M8 and M9 carry power. The routed block of
-flow run 06 held 121,321 placed standard cells, that of the release run 09 117,815. The
-block is signed off as release 1.0 (commit 5cc04b2, flow run 09). What is still open is
-listed in section 11.
+flow run 09 (release 1.0, commit 5cc04b2) held 117,815 placed standard cells, and that
+of flow run 14, the delivered RTL, 118,363. What is still open is listed in section 11.
 
-Figures below name the run that made them. Flow run 09, the release run, rebuilt the
-block in a fresh clone of commit 5cc04b2 with an empty build folder, with the supply
-mesh and the wide clock trunk, and passed sign-off with the release bars. Figures of
-runs 06 and 08 are kept beside them where the tables compare them; runs 08 and 09 share
-their flow and differ by the draw of their synthesis (section 11).
+Figures below name the run that made them. Flow run 14 built the delivered RTL, with the
+result ready change and the reset of specification section 5.2, from an empty build
+folder, and its figures are given where they were measured again (the clock tree, the
+model check and section 11). The other figures are those of flow run 09, the release
+run of release 1.0, whose flow run 14 shares; figures of runs 06 and 08 are kept beside
+them where the tables compare them.
 
 2. Pins
 =======
@@ -92,27 +92,26 @@ and 8 ps for hold.
 The clock tree figures are listed below. Insertion is the latest arrival at a sink, and
 skew the spread of the sinks' mean arrivals, SRAM clock pins included, both with
 extracted parasitics and one corner a session (``make own-checks-final``). The figures
-of flow run 06 come from its final database, and those of the final run from the own
-clock checks of flow run 09, the release run.
+of flow run 06 come from its final database, and those of the delivered RTL from the
+own clock checks of flow run 14.
 
 =============================  ======  ============  ============  =================
- figure                        limit   run 06, SS    run 06, FF    run 09, SS and FF
+ figure                        limit   run 06, SS    run 06, FF    run 14, SS and FF
 =============================  ======  ============  ============  =================
- ``clk_core`` insertion delay  350 ps  371.3 ps      249.6 ps      340.8 ps at SS,
-                                                                   227.0 ps at FF
- ``clk_ctrl`` insertion delay  420 ps  314.2 ps      210.7 ps      296.2 ps at SS,
-                                                                   197.3 ps at FF
- skew over every sink          80 ps   73.3 ps       52.8 ps       73.4 ps at SS,
-                                                                   48.9 ps at FF
- ``clk_ctrl_out`` at the port          not measured  not measured  247.7 ps at SS,
-                                                                   159.9 ps at FF
+ ``clk_core`` insertion delay  350 ps  371.3 ps      249.6 ps      336.5 ps at SS,
+                                                                   225.4 ps at FF
+ ``clk_ctrl`` insertion delay  420 ps  314.2 ps      210.7 ps      295.3 ps at SS,
+                                                                   195.6 ps at FF
+ skew over every sink          80 ps   73.3 ps       52.8 ps       54.8 ps at SS,
+                                                                   39.7 ps at FF
+ ``clk_ctrl_out`` at the port          not measured  not measured  254.9 ps at SS,
+                                                                   166.6 ps at FF
 =============================  ======  ============  ============  =================
 
 The latency of ``clk_ctrl_out`` at the port is the "clock" row of the timing model check
-on the final database of flow run 09 (section 10), at 10 fF and without derates. With
-the block's derates it is 260.1 ps at SS and 167.9 ps at FF. In run 09 the earliest
-``clk_core`` sink at SS is the reset register ``u_clkrst.rst_q_reg`` at 245.2 ps, and
-the skew of 73.4 ps compares with 48.6 ps in run 08. The register bus budget
+on the final database of flow run 14 (section 10), at 10 fF and without derates. With
+the block's derates it is 267.7 ps at SS and 175.0 ps at FF. In run 14 the earliest
+``clk_core`` sink at SS is ``u_window._5381_`` at 259.9 ps. The register bus budget
 counts from the mean arrival of ``clk_ctrl`` at the block's registers, so the SoC times
 the fabric with the latency of ``clk_ctrl_out`` against that arrival.
 
@@ -328,8 +327,7 @@ have their ``clk_ctrl_out`` in the same phase (specification, section 5.2).
 ==================
 
 ``make views`` builds the views below from the final database into
-``build/minivet_swa/views``, after ``make final``, and ``make eco-views`` builds those of
-the result ready ECO into ``build/minivet_swa/eco/views``. Each reads the final products
+``build/minivet_swa/views``, after ``make final``. Each reads the final products
 as they are and writes a view again only when the content of its inputs changes. The
 LEF is read back with the kit's technology LEF in a session of its own, each timing
 model is compared with the block's derated timing at its corner, and each constraint
@@ -368,7 +366,7 @@ link's input delay is 688.6 ps at most and 271.7 ps at least. For ``clk_ctrl`` o
 latency after the control clock gate is counted, because the timer adds the latency up
 to the gate itself. The views therefore hold for one layout, in one file for each
 corner and mode. The check compares the worst setup and hold slack at all 702 ports
-with a tolerance of 0.01 ps, and on run 09's products the two agree to 0.0005 ps in
+with a tolerance of 0.01 ps, and on run 14's products the two agree to 0.0005 ps in
 both modes at both corners. In mode ``shift`` OpenSTA leaves the registers behind the
 clock gates unclocked, because the gates are held open, so only the 9 ports that reach
 other registers are compared there.
@@ -427,7 +425,7 @@ constraints were tried in OpenSTA on a top of one instance, with the SS model wr
 from the clock tree database of flow run 07 and a fabric register on each side of the
 bus. Setup was timed over two core cycles in both directions, and hold at the same edge.
 
-The model check on the final products of flow run 09, with the derated models, gave
+The model check on the final products of flow run 14, with the derated models, gave
 the figures below, in ps, at the loads of the func constraints (5 fF on the stream
 links, 10 fF elsewhere). "Block" is the block's own timing without derates, and
 "derated" the same with the block's derates, which the models are held to.
@@ -436,15 +434,15 @@ links, 10 fF elsewhere). "Block" is the block's own timing without derates, and
  figure                          SS       SS       SS       FF       FF       FF
                                  model    block    derated  model    block    derated
 ===============================  =======  =======  =======  =======  =======  =======
- setup ``s_axis_tok_tdata[0]``   -109.2   -130.7   -109.2   -105.1   -118.2   -105.1
- hold ``s_axis_tok_tdata[0]``    195.0    173.5    195.0    157.1    143.8    157.1
- setup ``m_axis_res_tready``     137.1    113.4    137.1    97.7     81.2     97.7
- hold ``m_axis_res_tready``      190.0    172.4    190.0    126.1    114.4    126.1
- setup ``s_axil_wdata[0]``       -21.7    -44.5    -21.7    -41.6    -56.0    -41.6
- hold ``s_axil_wdata[0]``        223.8    207.2    223.8    150.2    139.0    150.2
- ``m_axis_res_tvalid`` output    593.6    558.3    586.2    392.1    366.9    385.2
- ``s_axil_rvalid`` output        528.3    500.4    525.5    336.5    317.8    333.7
- ``clk_ctrl_out`` latency        261.0    247.7    260.1    168.8    159.9    167.9
+ setup ``s_axis_tok_tdata[0]``   -110.1   -130.4   -110.1   -101.5   -114.0   -101.5
+ hold ``s_axis_tok_tdata[0]``    207.1    187.4    207.1    160.5    148.2    160.5
+ setup ``m_axis_res_tready``     126.0    96.1     126.0    82.7     62.0     82.7
+ hold ``m_axis_res_tready``      196.8    178.7    196.8    128.9    116.7    128.9
+ setup ``s_axil_wdata[0]``       -24.2    -46.4    -24.2    -44.9    -59.2    -44.9
+ hold ``s_axil_wdata[0]``        223.4    206.9    223.4    149.2    138.1    149.2
+ ``m_axis_res_tvalid`` output    646.0    608.4    638.8    387.7    363.5    381.6
+ ``s_axil_rvalid`` output        591.8    561.7    589.8    398.1    377.3    396.2
+ ``clk_ctrl_out`` latency        268.8    254.9    267.7    176.1    166.6    175.0
 ===============================  =======  =======  =======  =======  =======  =======
 
 Setup and hold agree exactly with the derated block. The writer's clock-to-output
@@ -452,7 +450,7 @@ tables follow the output's driver alone; the generator adds the port wire's resi
 from the SPEF times the outside load (on run 08's products, 13.1 ps at
 ``m_axis_res_tvalid`` at 5 fF, 2.6 ps per fF, the steepest of all outputs). This Elmore
 term ignores the wire's resistive shielding, so the models are late by up to 7.4 ps at
-the checked loads on run 09's products and grow pessimistic with load: on run 08's
+the checked loads on run 09's products (7.2 ps on run 14's) and grow pessimistic with load: on run 08's
 products at FF at ``m_axis_res_tvalid`` the model was 18.5 ps late at 20 fF and
 45.8 ps late at 50 fF (without the term, 34 and 85 ps early). Transition tables are not
 corrected.
@@ -460,18 +458,15 @@ corrected.
 11. Open items
 ==============
 
-The final database of flow run 09 passes sign-off with the release bars (record of
-run 09). The items below are open.
+Flow run 14's final database passes the sign-off command's release configuration with nothing pending. These items stay open:
 
-* Setup at SS passes by 10.0 ps in run 09 (0.13 ps in run 08) on the path from
-  ``m_axis_res_tready`` to a clock-gate enable in ``u_out``, and hold at FF by 3.1 ps.
-  The result link's neighbour should drive ``m_axis_res_tready`` from a register near
-  the pin.
-* Hold inside the block passes by 3.1 ps at FF. Timed flat in the SoC, with the SoC's
+* The result link's ready input acts in the data path of the output skid buffer's
+  head registers, which are its worst setup path at SS (+8.2 ps at SS in the flow's final report, and sign-off's worst setup path at TT and FF, +126.7 and +182.9 ps). The result link's
+  neighbour should drive ``m_axis_res_tready`` from a register near the pin.
+* Hold inside the block passes by 3.5 ps (``u_window.head_q[9]`` to the write data of macro ``u_tok_k0``) at FF. Timed flat in the SoC, with the SoC's
   clock arrival and parasitics around the block, internal hold may read a few ps worse
   than the block alone; this was not tried, so the SoC should time the block flat at
   FF once.
-* ``clk_core`` skew at SS is 73.4 ps of the 80 ps allowed in run 09.
 * The timing models describe mode ``func`` only. Their clock-to-output arcs carry the
   latest derated arrival also at FF, and their port wire term is an Elmore bound, late
   by up to 7.4 ps at the checked loads and more at heavier ones (section 10).
