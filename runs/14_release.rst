@@ -95,16 +95,16 @@ router ended with no marker, and the stage's own report gave setup +8.2 ps, wors
 ``m_axis_res_tready`` to ``u_out.head_q[144]_reg`` through the head register's data
 path.
 
-=========================  ==============  ==============
-figure                     first final     final
-=========================  ==============  ==============
-``clk_core`` skew, SS      80.8 ps         54.8 ps
-``clk_core`` skew, FF      56.6 ps         39.7 ps
-``clk_core`` insertion, SS 338.6 ps        336.5 ps
-``clk_ctrl`` insertion, SS 297.4 ps        295.3 ps
-setup, stage report        +5.8 ps         +8.2 ps
-wire, M2 to M7             828.0 mm        827.9 mm
-=========================  ==============  ==============
+==========================  ==============  ==============
+figure                      first final     final
+==========================  ==============  ==============
+``clk_core`` skew, SS       80.8 ps         54.8 ps
+``clk_core`` skew, FF       56.6 ps         39.7 ps
+``clk_core`` insertion, SS  338.6 ps        336.5 ps
+``clk_ctrl`` insertion, SS  297.4 ps        295.3 ps
+setup, stage report         +5.8 ps         +8.2 ps
+wire, M2 to M7              828.0 mm        827.9 mm
+==========================  ==============  ==============
 
 Global route congestion, from the stage's report::
 
