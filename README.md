@@ -98,7 +98,7 @@ What is closed:
   from RTL to GDS (run 10);
 * the own check that lists every path from an input port to a clock-gate enable, and
   fails on release 1.0's database and passes on run 14's;
-* CI within its aim of 20 minutes (12.8 minutes measured at commit ebe98fa).
+* CI within its aim of 20 minutes (about 8 minutes measured at commit 605f315).
 
 What is open:
 
@@ -156,8 +156,9 @@ which `.ci/run` sets to all of them), the flow keeps its usual eight threads, as
 the others. When global placement ends, the floorplan and slice checks take one of the
 flow's threads and `signoff run --early` the other seven. CI uses no flow setting of its own. Global
 placement sets the time of CI: about 11 minutes, nearly all of it in the design repair
-of its one timing-driven iteration. `.ci/run` at commit ebe98fa passed in 769 s
-(12.8 minutes) on the CI machine, within the statement of work's aim of 20 minutes; a
+of its one timing-driven iteration. `.ci/run` at commit 605f315 passed in about 8 minutes
+from a fresh clone with an empty HOME on a 15-core machine (12.8 minutes at commit ebe98fa
+on the earlier machine), within the statement of work's aim of 20 minutes; a
 dry run with four cores in all had taken 20.4 minutes, against about 28 with the steps
 in series. A CI-only placement without timing was tried and not adopted, since its
 netlist keeps unbuffered high-fanout nets and the floorplan check's scan-enable trace
