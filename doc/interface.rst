@@ -151,8 +151,9 @@ The fields behave as follows.
   cycle as the clearing write leaves the bit set. FRAME_ERROR is a framing error
   (specification, section 2.5), JOB_DONE is the acceptance of a job's last result beat,
   and ABORTED is the acceptance of a closing beat. An event sets its bit, and ``irq``, at
-  most 3 ``clk_core`` edges after the edge at which its beat is accepted (for
-  FRAME_ERROR, taken by the window unit).
+  most 3 ``clk_core`` edges after the edge at which its beat is accepted, and FRAME_ERROR
+  at most 5, or, when the failing beat waits in the input buffer for its macro, at most 3
+  after the window unit takes it.
 * ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. A write to
   IRQ_STATUS or IRQ_ENABLE acts on ``irq`` at its handshake.
 * BIAS: the bias table (specification, section 3.6). It is reachable only while
